@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and later by a second reading of the plan. Each row below is a failing case that they showed, with its fix and the test or run that covers it. A row whose run belongs to a later stage of the flow is marked open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 30 24 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E4M3 operands from 256 to 448 decoded by the IEEE rule, so 0x78 x 0x38 gives infinity instead of 256.0 (0x43800000)
+     - serious
+     - A decode table per format. E4M3 has no infinity, 448 as its largest value and NaN only at S.1111.111.
+     - Model self-test (directed E4M3 vectors), bench run ``formats`` (240, 256, 448 and 0x7F in both bytes of several lanes)
+     - covered
+   * - Safe-mode twins need two different B addresses a cycle from one single-port SRAM
+     - serious
+     - One read on the first column's schedule, passed on through delay words of 1 to 3
+     - Bench run ``workload`` (``safe_gemm_cycles`` must be 8,192), run ``faults_permanent`` (reruns feed all four columns)
+     - covered
+   * - Format and mode taken from one control latch, so a loaded half can run with the next half's format
+     - serious
+     - Format and mode are copied when the loader accepts a half's first word and kept with the half. ``STATUS`` shows them.
+     - Bench run ``protocol`` (``CTRL`` written in each phase of loading and computing)
+     - covered
+   * - ``LANES`` values other than 8 or 16 give no whole number of steps a word
+     - minor
+     - ``LANES`` is 16, one step a word
+     - First synthesis (cell count in the run table)
+     - covered
+   * - The kit's SRAM model ORs writes, so reused halves hold old OR new data
+     - minor
+     - The project's own simulation model, which overwrites
+     - Bench run ``workload`` (four back-to-back products, so both halves are reloaded)
+     - covered
+   * - A stuck bit in a tile's A register reaches every tile east of it, so twins agree on a wrong value
+     - serious
+     - Even parity per byte on A words with their step control, B words and the result chain, checked at every tile input
+     - Bench run ``faults_mixed`` (A-word faults). B and chain faults have no injection kind and are not yet tested.
+     - open for B and chain
+   * - Rerunning a whole half on other pairings can blame a healthy tile or find no outcome
+     - serious
+     - Each quarter of the half is rerun on all four columns and voted. No majority marks the product uncorrectable.
+     - Bench runs ``faults_permanent`` (a permanent fault in each of the 16 tiles) and ``faults_mixed`` (transient, no majority)
+     - covered
+   * - A mismatch found after the next product started has no operands or settings left for its rerun
+     - serious
+     - A half is released only after its last comparison and any rerun. Settings stay with the half, reruns follow the pass in progress, and results drain in product order.
+     - Bench run ``workload`` reuses both halves back to back. A fault found only in the last output pair is not yet injected, because injection acts on whole passes.
+     - open
+   * - Holding the divider during ``rst_n`` stops ``axil_clk``
+     - minor
+     - The specification states that the register block is reset at the first two ``axil_clk`` edges after the divider restarts.
+     - Bench run ``resets`` (both resets together)
+     - covered
+   * - The B SRAM pairs do not fit within the 72 um column pitch
+     - serious
+     - The B row spans the full width at about 107 um pitch with 35 um feeder channels, and the A stack sits under it
+     - Top floorplan and placement picture. Global route is the next stage.
+     - open
+   * - No horizontal routing over the B row for the shared B buses
+     - serious
+     - A routing band of about 35 um between the B row and the array
+     - Global route overflow and congestion map of the top
+     - open
+   * - SRAM hold buffers (about 26,600) missing from the cell budget
+     - serious
+     - SRAM clock pins on their own branch about 50 ps ahead of their drivers
+     - Hold repair count and clock arrival at each SRAM after the top's clock tree
+     - open
+   * - ``axil_phase`` cannot meet 720 ps on ``clk``
+     - serious
+     - ``axil_phase`` has the 430 ps budget of the other ``clk`` ports
+     - Locked top limits and the top's constraints, checked by the early sign-off run
+     - covered
+   * - The IR-drop budget was split the wrong way round between the levels
+     - serious
+     - Top 2.5%, tile 0.5%, with bumps modelled as pad-width sources on M9
+     - Sign-off IR-drop check at both levels
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 30 24 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A faulty forwarded A word gives three equal wrong results and one right one, and a three-way majority writes the wrong value as corrected
+     - serious
+     - Results carry a link-error flag, flagged results are left out of the vote, and a value needs a majority of the clean results and at least two of them
+     - Bench run ``faults_mixed`` (A-word fault at tile (1,0) gives an uncorrectable product)
+     - covered
+   * - A link fault in safe mode without a twin mismatch lets known-bad results drain as good
+     - serious
+     - In safe mode a link-error flag counts as a mismatch of its half, which is rerun. In normal mode the result is written as NaN and the product marked faulty.
+     - Bench run ``faults_mixed`` (A-word faults in safe and normal mode)
+     - covered
+   * - One lost result on the chain shifts every later result of a tile and can hang write-back
+     - serious
+     - Chain entries carry ``i``, ``j``, the tile row and a pass tag under parity. Write-back closes every word and pass on the fixed schedule and counts a missing result as a mismatch, an odd vote or a faulty result.
+     - Bench run ``faults_mixed`` (injection kind 3 drops a tile's results)
+     - covered
+   * - The top's IR-drop run would load only the SRAMs and the top's own cells, not the sixteen tiles
+     - serious
+     - The sign-off command loads each hardened block with its own run's power unless a value is given. The top's run must show a current in every tile.
+     - Top IR-drop run, with the tile current checked in its report
+     - open

@@ -1,0 +1,50 @@
+include = "signoff/ktc_top.limits.toml"
+design = "design.json"
+patience = 4
+# the register block clock is clk divided by two in the block
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/top/1_synth.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ktc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ktc_top.shift.sdc"]
+
+# own simulation model, which overwrites where the kit's ORs
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "ktc_tile"
+lef = "build/tile/ktc_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/ktc_tile_slow.lib", fast = "build/tile/ktc_tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+[power]
+workload = "test=workload"
