@@ -1,0 +1,236 @@
+# Keflavik-TC model self-test
+
+import os
+import random
+import struct
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ktc_model as m  # noqa: E402
+
+
+def fp32(x):
+    return struct.unpack(">I", struct.pack(">f", x))[0]
+
+
+def bf16(x):
+    bits = fp32(x)
+    assert bits & 0xFFFF == 0, x
+    return bits >> 16
+
+
+def output(fmt, steps):
+    """FP32 result of one output whose steps are lists of (A code, B code)."""
+    per_word = m.values_per_word(fmt)
+    bits = m.value_bits(fmt)
+    a_words, b_words = [], []
+    for k in range(m.CHUNKS):
+        pairs = steps[k] if k < len(steps) else []
+        assert len(pairs) <= per_word
+        a = b = 0
+        for e, (code_a, code_b) in enumerate(pairs):
+            a |= code_a << (bits * e)
+            b |= code_b << (bits * e)
+        a_words.append(a)
+        b_words.append(b)
+    return m.dot(a_words, b_words, fmt)
+
+
+ONE = bf16(1.0)
+
+
+def test_decode():
+    assert m.decode_value(0x78, m.E4M3) == 256.0
+    assert m.decode_value(0x77, m.E4M3) == 240.0
+    assert m.decode_value(0x7E, m.E4M3) == 448.0
+    assert m.decode_value(0xFE, m.E4M3) == -448.0
+    assert m.decode(0x7F, m.E4M3)[0] == m.NAN
+    assert m.decode(0xFF, m.E4M3)[0] == m.NAN
+    assert m.decode(0x07, m.E4M3)[0] == m.ZERO
+    assert m.decode(0x7C, m.E5M2)[0] == m.INF
+    assert m.decode(0x7D, m.E5M2)[0] == m.NAN
+    assert m.decode_value(0x7B, m.E5M2) == 57344.0
+    assert m.decode(0x03, m.E5M2)[0] == m.ZERO
+    assert m.decode(0x7F80, m.BF16)[0] == m.INF
+    assert m.decode(0xFFC1, m.BF16)[0] == m.NAN
+    assert m.decode(0x007F, m.BF16)[0] == m.ZERO
+
+
+def test_fp8_products():
+    assert output(m.E4M3, [[(0x78, 0x38)]]) == 0x43800000
+    assert output(m.E4M3, [[(0x7E, 0x7E)]]) == fp32(448.0 * 448.0)
+    assert output(m.E4M3, [[(0x77, 0xFE)]]) == fp32(-240.0 * 448.0)
+    assert output(m.E4M3, [[(0x38, 0x38), (0x7F, 0x38)]]) == m.FP32_NAN
+    assert output(m.E5M2, [[(0x7B, 0x7B)]]) == fp32(57344.0 * 57344.0)
+    assert output(m.E5M2, [[(0x7C, 0xBC)]]) == m.FP32_NEG_INF
+    assert output(m.E5M2, [[(0x7C, 0x00)]]) == m.FP32_NAN
+
+
+def test_small_integer_sums():
+    rng = random.Random(5)
+    for fmt, limit in ((m.BF16, 40), (m.E4M3, 15), (m.E5M2, 7)):
+        codes = {}
+        for n in range(-limit, limit + 1):
+            code = bf16(float(n)) if fmt == m.BF16 else None
+            if fmt != m.BF16:
+                for c in range(256):
+                    if m.decode(c, fmt)[0] <= m.FINITE and m.decode_value(c, fmt) == n:
+                        code = c
+            if code is not None:
+                codes[n] = code
+        values = sorted(codes)
+        for _ in range(20):
+            steps, total = [], 0
+            for k in range(16):
+                pairs = []
+                for _ in range(m.values_per_word(fmt)):
+                    x, y = rng.choice(values), rng.choice(values)
+                    pairs.append((codes[x], codes[y]))
+                    total += x * y
+                steps.append(pairs)
+            assert output(fmt, steps) == fp32(float(total)), (fmt, total)
+
+
+def test_truncation_in_alignment():
+    # 1 + 2^-24 + 2^-30 rounds up exactly, but the last product is truncated away
+    steps = [[(ONE, ONE), (bf16(2.0 ** -24), ONE), (bf16(2.0 ** -30), ONE)]]
+    assert output(m.BF16, steps) == 0x3F800000
+    steps = [[(ONE, ONE), (bf16(2.0 ** -24), ONE), (bf16(2.0 ** -23), ONE)]]
+    assert output(m.BF16, steps) == 0x3F800002
+    # a negative product loses its magnitude bits, not one more ulp
+    steps = [[(ONE, ONE), (bf16(-2.0 ** -30), ONE)]]
+    assert output(m.BF16, steps) == 0x3F800000
+
+
+def test_ties_to_even():
+    assert output(m.BF16, [[(ONE, ONE), (bf16(2.0 ** -24), ONE)]]) == 0x3F800000
+    assert output(m.BF16, [[(ONE, ONE), (bf16(3 * 2.0 ** -24), ONE)]]) == 0x3F800002
+    assert output(m.BF16, [[(ONE, ONE), (bf16(-2.0 ** -24), ONE)]]) == 0x3F7FFFFF
+    assert output(m.BF16, [[(ONE, ONE), (bf16(-2.0 ** -25), ONE)]]) == 0x3F800000
+    assert output(m.BF16, [[(bf16(-1.0), ONE), (bf16(-3 * 2.0 ** -24), ONE)]]) == 0xBF800002
+    assert output(m.BF16, [[(ONE, ONE), (bf16(2.0 ** -24), ONE), (bf16(2.0 ** -24), ONE)]]) == 0x3F800001
+
+
+def test_floor_between_steps():
+    # a tiny negative step takes one unit off the window, breaking the tie downwards
+    first = [(ONE, ONE), (bf16(3 * 2.0 ** -24), ONE)]
+    assert output(m.BF16, [first]) == 0x3F800002
+    assert output(m.BF16, [first, [(bf16(-2.0 ** -40), ONE)]]) == 0x3F800001
+    assert output(m.BF16, [first, [(bf16(2.0 ** -40), ONE)]]) == 0x3F800002
+    # bits dropped by the normalization do not act as sticky bits
+    tie = [(ONE, ONE), (bf16(2.0 ** -24), ONE)]
+    assert output(m.BF16, [tie, [(bf16(2.0 ** -32), ONE)]]) == 0x3F800000
+
+
+def test_overflow_and_underflow():
+    big = [(0x7F7F, ONE), (0x7B7F, ONE), (0x777F, ONE)]
+    assert output(m.BF16, [big]) == 0x7F7FFFFF
+    assert output(m.BF16, [big + [(0x7300, ONE)]]) == m.FP32_POS_INF
+    assert output(m.BF16, [[(0x7F00, bf16(2.0))]]) == m.FP32_POS_INF
+    assert output(m.BF16, [[(0x7F00, bf16(-2.0))]]) == m.FP32_NEG_INF
+    tiny = bf16(2.0 ** -100)
+    assert output(m.BF16, [[(tiny, tiny)]]) == 0x00000000
+    assert output(m.BF16, [[(tiny, bf16(-2.0 ** -100))]]) == 0x80000000
+    assert output(m.BF16, [[(bf16(2.0 ** -63), bf16(2.0 ** -63))]]) == 0x00800000
+
+
+def test_negative_power_of_two():
+    assert m.normalize(-(1 << 31), 10) == (-(1 << 32), 7)
+    assert m.normalize((1 << 31), 10) == ((1 << 31), 8)
+    assert m.normalize(-1, 0) == (-(1 << 32), -34)
+    minus_one = 0xB8
+    assert output(m.E4M3, [[(minus_one, 0x38)] * 32]) == 0xC2000000
+    assert output(m.BF16, [[(bf16(-1.0), ONE)], [(bf16(-1.0), ONE)]]) == 0xC0000000
+
+
+def test_specials():
+    inf, ninf, nan = 0x7F80, 0xFF80, 0x7FC1
+    assert output(m.BF16, [[(inf, 0x0000)]]) == m.FP32_NAN
+    assert output(m.BF16, [[(inf, ONE)], [(ninf, ONE)]]) == m.FP32_NAN
+    assert output(m.BF16, [[(inf, bf16(-3.0))], [(ONE, ONE)]]) == m.FP32_NEG_INF
+    assert output(m.BF16, [[(ninf, ninf)]]) == m.FP32_POS_INF
+    assert output(m.BF16, [[(ONE, ONE)], [(nan, 0x0000)]]) == m.FP32_NAN
+    assert output(m.BF16, [[(inf, 0x0001)]]) == m.FP32_NAN
+    assert output(m.BF16, [[(0x0040, bf16(2.0 ** 100))]]) == 0
+
+
+def test_cancellation():
+    x, y = bf16(1.5 * 2 ** 20), bf16(-1.25)
+    assert output(m.BF16, [[(x, y), (x ^ 0x8000, y)]]) == 0
+    assert output(m.BF16, [[(x, y)], [(x ^ 0x8000, y)]]) == 0
+    # a step whose products cancel exactly leaves the accumulator as it was
+    first = [(ONE, ONE), (bf16(3 * 2.0 ** -24), ONE)]
+    assert output(m.BF16, [first, [(x, y), (x ^ 0x8000, y)]]) == 0x3F800002
+
+
+def test_drain_order():
+    results = [[(r << 8) | c for c in range(64)] for r in range(64)]
+    words = m.drain_words(results)
+    assert len(words) == 512
+    w = 128 * 3 + 8 * 5 + 6
+    for r in range(4):
+        for t in range(2):
+            element = (words[w] >> (64 * r + 32 * t)) & 0xFFFFFFFF
+            assert element == ((16 * r + 5) << 8) | (48 + 12 + t)
+
+
+GOLDEN = [[(r << 8) | c for c in range(64)] for r in range(64)]
+
+
+def rows_of(outcome, first_row):
+    return [outcome.results[first_row + i][c] for i in range(16) for c in range(64)]
+
+
+def test_faults():
+    clean = m.run_product(GOLDEN, True)
+    assert clean.results == GOLDEN and clean.irq == m.IRQ_DONE and clean.last_product == 1
+
+    tiles = m.tile_bit(0, 2) | m.tile_bit(1, 3) | m.tile_bit(2, 0) | m.tile_bit(3, 1)
+    permanent = m.run_product(GOLDEN, True, m.Injection(tiles, m.KIND_RESULT, 9))
+    assert permanent.results == GOLDEN and permanent.fault_tiles == tiles
+    assert permanent.fault_counts == 0x00020002 and permanent.irq == m.IRQ_DONE | m.IRQ_CORRECTED
+    assert permanent.last_product == 0b011
+
+    once = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(2, 1), m.KIND_RESULT, 0, True))
+    assert once.results == GOLDEN and once.fault_counts == 0x00000101
+    assert once.irq == m.IRQ_DONE | m.IRQ_TRANSIENT and once.fault_tiles == 0
+
+    pair = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(3, 0) | m.tile_bit(3, 2), m.KIND_RESULT, 31))
+    assert rows_of(pair, 48) == [m.FP32_NAN] * 1024 and rows_of(pair, 0) == rows_of(clean, 0)
+    assert pair.fault_counts == 0x02000002 and pair.last_product == 0b111
+
+    west = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(1, 0), m.KIND_A_WORD, 100))
+    assert west.link_tiles == 0x00E0 and rows_of(west, 16) == [m.FP32_NAN] * 1024
+    assert west.irq == m.IRQ_DONE | m.IRQ_UNCORRECTABLE and west.fault_tiles == 0
+
+    east = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(2, 2), m.KIND_A_WORD, 7))
+    assert east.link_tiles == 0x0800 and east.results == GOLDEN
+    assert east.fault_counts == 0x00000202 and east.irq == m.IRQ_DONE | m.IRQ_TRANSIENT
+
+    drop = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(0, 3), m.KIND_DROP))
+    assert drop.results == GOLDEN and drop.fault_tiles == 0x0008 and drop.fault_counts == 0x00020002
+
+    normal = m.run_product(GOLDEN, False, m.Injection(m.tile_bit(0, 1), m.KIND_A_WORD, 255))
+    assert normal.link_tiles == 0x000C and normal.irq == m.IRQ_DONE | m.IRQ_LINK
+    assert normal.last_product == 0b100 and normal.fault_counts == 0
+    assert [normal.results[i][c] for i in range(16) for c in range(32, 64)] == [m.FP32_NAN] * 512
+    assert normal.results[16:] == GOLDEN[16:]
+
+    corner = m.run_product(GOLDEN, False, m.Injection(m.tile_bit(3, 3), m.KIND_A_WORD, 1))
+    assert corner.results == GOLDEN and corner.link_tiles == 0 and corner.irq == m.IRQ_DONE
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+if __name__ == "__main__":
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            print(f"PASS {test.__name__}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__} {error}")
+    print(f"{len(TESTS) - failed} of {len(TESTS)} passed")
+    sys.exit(1 if failed else 0)
