@@ -22,3 +22,31 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 
 [power]
 workload = "test=workload"
+
+# Port budgets derived from the top. A forwarding or chain path between two
+# tiles is a register, at most an injection gate, a 12 um channel and the next
+# tile's input register, so each side keeps 550 ps of the 900.9 ps period.
+[[timing.port]]
+name = ["a_*", "b_*", "acc_*"]
+modes = ["func"]
+input_ns = [0.05, 0.55]
+output_ns = [0.0, 0.55]
+
+# control from the retiming registers next to each tile
+[[timing.port]]
+name = ["rst_n", "tile_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.05, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.05, 2.0]
+output_ns = [0.0, 2.0]
+
+# boundary cells of the neighbouring tiles and the top
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
