@@ -138,7 +138,7 @@ All registers are 32 bits, at word addresses, on ``axil_clk``. Unlisted bits rea
      - ``STATUS``
      - RO
      - 0
-     - For half ``h`` at bit ``8h``: [1:0] state (0 empty, 1 loading, 2 full, 3 computing), [3:2] format, [4] safe. [16] next half the loader fills. [17] drain active.
+     - For half ``h`` at bit ``8h``: [1:0] state (0 empty, 1 loading, 2 full, 3 computing), [3:2] format, [4] safe. Format and safe keep the values of the half's last load while it is empty. [16] next half the loader fills. [17] drain active.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
