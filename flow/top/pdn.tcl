@@ -1,0 +1,50 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/load.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+#
+# M1 and M2 rails follow the rows and M5 straps lift them to the mesh. M6 and M7
+# straps spread the supply across the die and join the tiles' M5 straps from above.
+# M8 and M9 carry only power: each M9 strap lies under a column of bumps of its own
+# net, VDD and VSS columns in turn.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width $::env(TOP_BUMP_STRAP) \
+    -spacing [expr {$::env(TOP_BUMP_PITCH) / 2 - $::env(TOP_BUMP_STRAP)}] \
+    -pitch $::env(TOP_BUMP_PITCH) -offset [expr {$::env(TOP_BUMP_PITCH) / 4 - $::env(TOP_BUMP_STRAP) / 2}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the M6 to M7 and M8 to M9 cuts wider than pdngen's default, which breaks
+# the via spacing rules of the kit's deck there.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: M5 straps across their M4 supply pins, joined to the M6 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) -halo 1
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# tiles: their grid ends on M5 straps, which the M6 straps cross
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells $::env(TILE_MASTER) -halo 1
+add_pdn_connect -grid tile -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_OUT)
