@@ -39,7 +39,11 @@ set_design_rules -same_polarity
 set_clock_gating -cells $clock_gate -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 4]
 
 read_sdc -read_dir [setting SIGNOFF_DIR /opt/signoff] [setting SYNTH_SDC]
-synthesize -effort [setting SYNTH_EFFORT medium]
+
+# keep the inner stages for the equivalence check; the netlist stays as without them
+set hints $netlist.hints
+file delete -force $hints
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $hints
 
 # results
 report_results > $reports/results.txt
@@ -48,3 +52,6 @@ report_cell_usage > $reports/cells.txt
 report_checks -path_count 20 > $reports/checks.txt
 write_register_record $netlist.registers.tsv
 write_netlist $netlist
+
+# hints of this run for the equivalence check, beside its stages
+write_hints $hints

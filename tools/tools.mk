@@ -16,3 +16,9 @@ VIEW_EXE ?= openroad
 VIEW = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -threads $(THREADS) -no_init -no_splash -exit
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION)
+
+# equivalence checks
+include tools/eqcheck.mk
+
+# scan shift simulation of a netlist, in poppy
+SCAN_SHIFT = $(ROOT)/tools/scan_shift.sh

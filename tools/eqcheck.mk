@@ -1,0 +1,59 @@
+# Equivalence checks
+
+EQCHECK_EXE ?= eqcheck
+EQCHECK_SCRIPT := $(ROOT)/tools/eqcheck.sh
+EQCHECK_WALL ?= 3600
+
+# eqcheck refuses any path through a symbolic link, and build/ may be one.
+EQCHECK_DIR = $(shell readlink -m $(BUILD_DIR))/eqcheck
+
+# The netlists proved are written from the last layout database of each level. Point
+# these at the routed databases once routing is in, or at a netlist (.v) to prove it as it is.
+TILE_EQCHECK_SOURCE ?= $(TILE_DIR)/3_4_place.odb
+TOP_EQCHECK_SOURCE ?= $(TOP_DIR)/3_3_place.odb
+
+# hints of the synthesis run that made each netlist
+TILE_EQCHECK_HINTS ?= $(TILE_DIR)/1_synth.v.hints
+TOP_EQCHECK_HINTS ?= $(TOP_DIR)/1_synth.v.hints
+
+# scan flops of the kit, and the ports that the chains add meaning to
+EQCHECK_SCAN_CELLS ?= SDF*
+EQCHECK_SCAN_ENABLE ?= scan_en
+EQCHECK_SCAN_OUTPUTS ?= scan_out
+
+export EQCHECK_EXE SYNTH_EXE EQCHECK_WALL EQCHECK_SCAN_CELLS EQCHECK_SCAN_ENABLE EQCHECK_SCAN_OUTPUTS
+
+.PHONY: tile-eqcheck top-eqcheck
+
+# tile, with its inferred clock gates taken as enables
+tile-eqcheck: export EQCHECK_TOP = $(TILE_TOP)
+tile-eqcheck: export EQCHECK_SOURCE = $(TILE_EQCHECK_SOURCE)
+tile-eqcheck: export EQCHECK_HINTS = $(TILE_EQCHECK_HINTS)
+tile-eqcheck: export EQCHECK_RTL = $(TILE_RTL)
+tile-eqcheck: export EQCHECK_LIBS = $(SS_LIBS)
+tile-eqcheck: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+tile-eqcheck: export EQCHECK_CLOCKS = clk
+tile-eqcheck: export EQCHECK_CLOCK_GATES = as_enables
+tile-eqcheck: export EQCHECK_WORK = $(EQCHECK_DIR)/tile
+tile-eqcheck: export EQCHECK_PNR = $(PNR)
+tile-eqcheck:
+	@$(EQCHECK_SCRIPT)
+
+# Top, with the tiles and SRAMs compared at their pins. The tiles are read as their
+# slow views, as in synthesis, so that the checker can read the synthesis stages.
+# The register block runs on the divided clock, so the control rule is off, and
+# glitches and crossings between the two clocks are left to timing.
+top-eqcheck: export EQCHECK_TOP = $(TOP_NAME)
+top-eqcheck: export EQCHECK_SOURCE = $(TOP_EQCHECK_SOURCE)
+top-eqcheck: export EQCHECK_HINTS = $(TOP_EQCHECK_HINTS)
+top-eqcheck: export EQCHECK_RTL = $(TOP_RTL)
+top-eqcheck: export EQCHECK_LIBS = $(SS_LIBS)
+top-eqcheck: export EQCHECK_MACRO_LIBS = $(TOP_MACRO_LIBS)
+top-eqcheck: export EQCHECK_BLACKBOXES = $(TILE_MASTER)
+top-eqcheck: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+top-eqcheck: export EQCHECK_CLOCKS = clk
+top-eqcheck: export EQCHECK_CONTROL_RULE = off
+top-eqcheck: export EQCHECK_WORK = $(EQCHECK_DIR)/top
+top-eqcheck: export EQCHECK_PNR = $(PNR)
+top-eqcheck:
+	@$(EQCHECK_SCRIPT)
