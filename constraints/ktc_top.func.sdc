@@ -76,8 +76,3 @@ set_output_delay {*}$register -min 0 [get_ports irq]
 set_max_delay -ignore_clock_latency 450 -from [get_ports {rst_n axil_rst_n}]
 # Drop their hold checks, since an asynchronous assertion has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
-# Drop their setup paths to data pins and outputs. Test mode is held low here, which
-# closes the synchronizers' scan bypass, so a reset port reaches only the clear pins;
-# synthesis folds the bypass mux into gates with a redundant term that case analysis
-# can't close, and that term leaves a path that never carries the reset.
-set_false_path -setup -from [get_ports {rst_n axil_rst_n}] -to [concat [all_registers -data_pins] [all_outputs]]

@@ -102,7 +102,7 @@ A transfer happens on a rising ``clk`` edge with ``ld_valid`` and ``ld_ready`` b
    * - ``ld_last`` low on word 2,047
      - The same.
    * - Both halves full or busy
-     - ``ld_ready`` is low.
+     - The port's two-word input buffer takes up to two more words of the next half, and ``ld_ready`` then stays low until a half is released.
    * - ``ld_valid`` low for any number of cycles
      - The load simply waits.
 

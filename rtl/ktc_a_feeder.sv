@@ -18,7 +18,8 @@ module ktc_a_feeder
   output logic [WORD_BITS-1:0]  a_data,
   output logic [WORD_BYTES-1:0] a_par,
   output logic [CTL_BITS-1:0]   a_ctl,
-  output logic [1:0]            a_ctl_par
+  output logic [1:0]            a_ctl_par,
+  output logic [CTL_BITS-1:0]   a_ctl_next
 );
 
   logic [CTL_BITS-1:0]  ctl;
@@ -100,5 +101,10 @@ module ktc_a_feeder
       a_ctl_par <= ctl_parity(word_ctl);
     end
   end
+
+  // Step control of the next cycle, for the injection registers beside the
+  // tiles. It differs from a_ctl only while the core reset, which clears
+  // those registers a cycle before this one, is asserted.
+  assign a_ctl_next = word_ctl;
 
 endmodule

@@ -107,12 +107,17 @@ module ktc_drain
     end
   end
 
+  // Entry 0 drives the port, so it is reset, and only filled entries move
+  // into it.
   always_ff @(posedge clk) begin
     for (int n = 0; n < DEPTH; n++) begin
-      if (fill[n]) begin
+      if (n == 0 && !rst_n) begin
+        fifo_data[n] <= '0;
+        fifo_last[n] <= 1'b0;
+      end else if (fill[n]) begin
         fifo_data[n] <= read_data[{read_slot, read_part}];
         fifo_last[n] <= read_last;
-      end else if (pop && n + 1 < DEPTH) begin
+      end else if (pop && kept[n]) begin
         fifo_data[n] <= fifo_data[(n + 1) % DEPTH];
         fifo_last[n] <= fifo_last[(n + 1) % DEPTH];
       end

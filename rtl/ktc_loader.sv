@@ -3,7 +3,7 @@
 module ktc_loader
   import ktc_pkg::*;
 #(
-  // register stages of the write bus to the A and B SRAMs
+  // register stages of the write bus to the A and B SRAMs, at least 2
   parameter int WRITE_STAGES = 2
 ) (
   input  logic                 clk,
@@ -42,10 +42,63 @@ module ktc_loader
   logic        wrong_last;
   logic        half_end;
 
-  assign ld_ready = enable & ~half_state[fill_half][1];
-  assign accept = ld_valid & ld_ready;
-  assign wrong_last = ld_last ^ (word == 11'h7FF);
-  assign half_end = ld_last & (word == 11'h7FF);
+  // Port registers: a held word that the loader takes, and a spare that
+  // catches the word accepted while the held one waits, so that ld_ready
+  // comes from a flop. The CTRL mode is sampled with the port transfer.
+  // The data registers load without regard to ld_valid, which then reaches
+  // only the three control flops.
+  logic                 port_ready;
+  logic                 port_accept;
+  logic                 advance;
+  logic                 held_valid;
+  logic [WORD_BITS-1:0] held_data;
+  logic                 held_last;
+  logic [1:0]           held_format;
+  logic                 held_safe;
+  logic                 spare_valid;
+  logic                 spare_valid_next;
+  logic [WORD_BITS-1:0] spare_data;
+  logic                 spare_last;
+  logic [1:0]           spare_format;
+  logic                 spare_safe;
+
+  assign ld_ready = port_ready;
+  assign port_accept = ld_valid & port_ready;
+  assign accept = held_valid & enable & ~half_state[fill_half][1];
+  assign advance = ~held_valid | accept;
+  assign spare_valid_next = ~advance & (spare_valid | port_accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ready <= 1'b0;
+      held_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      port_ready <= enable & ~spare_valid_next;
+      spare_valid <= spare_valid_next;
+      if (advance) begin
+        held_valid <= spare_valid | port_accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      held_data <= spare_valid ? spare_data : ld_data;
+      held_last <= spare_valid ? spare_last : ld_last;
+      held_format <= spare_valid ? spare_format : ctrl_format;
+      held_safe <= spare_valid ? spare_safe : ctrl_safe;
+    end
+    if (port_ready && !advance) begin
+      spare_data <= ld_data;
+      spare_last <= ld_last;
+      spare_format <= ctrl_format;
+      spare_safe <= ctrl_safe;
+    end
+  end
+
+  assign wrong_last = held_last ^ (word == 11'h7FF);
+  assign half_end = held_last & (word == 11'h7FF);
 
   // write bus pipeline
   logic [WRITE_STAGES-1:0]                 stage_valid;
@@ -72,7 +125,7 @@ module ktc_loader
     if (accept) begin
       stage_half[0] <= fill_half;
       stage_word[0] <= word;
-      stage_data[0] <= ld_data;
+      stage_data[0] <= held_data;
     end
     for (int n = 1; n < WRITE_STAGES; n++) begin
       if (stage_valid[n-1]) begin
@@ -91,7 +144,13 @@ module ktc_loader
   assign write_addr = stage_word[WRITE_STAGES-1][7:0];
   assign write_data = stage_data[WRITE_STAGES-1];
 
-  // Half states. A half becomes full once its last word is in its SRAM.
+  // Half states. The port registers add a cycle ahead of the write bus, so a
+  // half is marked full as its last word enters the final write stage, which
+  // keeps STATUS as prompt as at the port. Its write is then a cycle away,
+  // and the feeders read the half three cycles after it is taken at the
+  // earliest.
+  localparam int FULL_STAGE = WRITE_STAGES - 2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word <= '0;
@@ -113,7 +172,7 @@ module ktc_loader
       for (int h = 0; h < 2; h++) begin
         if (accept && fill_half == 1'(h)) begin
           half_state[h] <= wrong_last ? EMPTY : LOADING;
-        end else if (write_valid && stage_end[WRITE_STAGES-1] && write_half == 1'(h)) begin
+        end else if (stage_valid[FULL_STAGE] && stage_end[FULL_STAGE] && stage_half[FULL_STAGE] == 1'(h)) begin
           half_state[h] <= FULL;
         end else if (half_take[h]) begin
           half_state[h] <= COMPUTING;
@@ -124,11 +183,15 @@ module ktc_loader
     end
   end
 
-  // Copy the mode from CTRL with the first word of a half.
+  // Copy the mode sampled with the first word of a half. STATUS shows it,
+  // so it is reset.
   always_ff @(posedge clk) begin
-    if (accept && word == 11'd0) begin
-      half_format[fill_half] <= ctrl_format;
-      half_safe[fill_half] <= ctrl_safe;
+    if (!rst_n) begin
+      half_format <= '0;
+      half_safe <= '0;
+    end else if (accept && word == 11'd0) begin
+      half_format[fill_half] <= held_format;
+      half_safe[fill_half] <= held_safe;
     end
   end
 

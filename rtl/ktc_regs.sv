@@ -156,31 +156,31 @@ module ktc_regs (
     end
   end
 
-  // Ready enable after reset
+  // Ready enable after reset. The ready registers add the second cycle.
 
-  logic [1:0] ready_delay;
-  logic       accepting;
+  logic released;
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      ready_delay <= 2'b00;
+      released <= 1'b0;
     end else begin
-      ready_delay <= {ready_delay[0], 1'b1};
+      released <= 1'b1;
     end
   end
 
-  // Gate with the reset itself because it asserts asynchronously, ahead of
-  // the next axil_clk edge.
-  assign accepting = axil_rst_n & ready_delay[1];
-
   // Write channels
 
+  logic                 address_ready;
   logic                 address_held;
+  logic                 address_held_next;
   logic [11:0]          held_address;
+  logic                 data_ready;
   logic                 data_held;
+  logic                 data_held_next;
   logic [26:0]          held_data;
   logic [3:0]           held_strobe;
   logic                 response_valid;
+  logic                 response_valid_next;
   logic [1:0]           response;
   logic                 address_accept;
   logic                 data_accept;
@@ -191,14 +191,20 @@ module ktc_regs (
   logic [15:0]          write_mask;
   logic [REGISTERS-1:0] write_hit;
 
-  assign awready = accepting & ~address_held & ~response_valid;
-  assign wready = accepting & ~data_held & ~response_valid;
+  // The readies and valids come from registers. They are also gated with the
+  // synchronized reset, which asserts at once, because a core reset stops
+  // axil_clk and would otherwise leave them at their old values.
+  assign awready = axil_rst_n & address_ready;
+  assign wready = axil_rst_n & data_ready;
   assign bvalid = axil_rst_n & response_valid;
   assign bresp = response;
 
-  assign address_accept = awvalid & awready;
-  assign data_accept = wvalid & wready;
+  assign address_accept = awvalid & address_ready;
+  assign data_accept = wvalid & data_ready;
   assign write_fire = (address_held | address_accept) & (data_held | data_accept);
+  assign address_held_next = (address_held | address_accept) & ~write_fire;
+  assign data_held_next = (data_held | data_accept) & ~write_fire;
+  assign response_valid_next = write_fire | (response_valid & ~bready);
 
   assign write_address = address_held ? held_address : awaddr;
   assign write_data = data_held ? held_data : wdata[26:0];
@@ -218,14 +224,14 @@ module ktc_regs (
       address_held <= 1'b0;
       data_held <= 1'b0;
       response_valid <= 1'b0;
+      address_ready <= 1'b0;
+      data_ready <= 1'b0;
     end else begin
-      address_held <= (address_held | address_accept) & ~write_fire;
-      data_held <= (data_held | data_accept) & ~write_fire;
-      if (write_fire) begin
-        response_valid <= 1'b1;
-      end else if (bready) begin
-        response_valid <= 1'b0;
-      end
+      address_held <= address_held_next;
+      data_held <= data_held_next;
+      response_valid <= response_valid_next;
+      address_ready <= released & ~address_held_next & ~response_valid_next;
+      data_ready <= released & ~data_held_next & ~response_valid_next;
     end
   end
 
@@ -243,7 +249,9 @@ module ktc_regs (
   end
 
   always_ff @(posedge axil_clk) begin
-    if (write_fire) begin
+    if (!axil_rst_n) begin
+      response <= RESP_OKAY;
+    end else if (write_fire) begin
       response <= is_mapped(write_address) ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -343,17 +351,20 @@ module ktc_regs (
 
   // Read channel
 
+  logic        read_ready;
   logic        read_valid;
+  logic        read_valid_next;
   logic [31:0] read_data;
   logic [1:0]  read_response;
   logic [31:0] read_value;
   logic        read_accept;
 
-  assign arready = accepting & ~read_valid;
+  assign arready = axil_rst_n & read_ready;
   assign rvalid = axil_rst_n & read_valid;
   assign rdata = read_data;
   assign rresp = read_response;
-  assign read_accept = arvalid & arready;
+  assign read_accept = arvalid & read_ready;
+  assign read_valid_next = read_accept | (read_valid & ~rready);
 
   // select the register read
   always_comb begin
@@ -377,16 +388,19 @@ module ktc_regs (
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       read_valid <= 1'b0;
-    end else if (read_accept) begin
-      read_valid <= 1'b1;
-    end else if (rready) begin
-      read_valid <= 1'b0;
+      read_ready <= 1'b0;
+    end else begin
+      read_valid <= read_valid_next;
+      read_ready <= released & ~read_valid_next;
     end
   end
 
   // capture the read data
   always_ff @(posedge axil_clk) begin
-    if (read_accept) begin
+    if (!axil_rst_n) begin
+      read_data <= '0;
+      read_response <= RESP_OKAY;
+    end else if (read_accept) begin
       read_data <= is_mapped(araddr) ? read_value : 32'd0;
       read_response <= is_mapped(araddr) ? RESP_OKAY : RESP_SLVERR;
     end

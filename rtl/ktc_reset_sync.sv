@@ -18,7 +18,15 @@ module ktc_reset_sync (
     end
   end
 
-  // hand the reset port straight through for scan
-  assign rst_n = test_mode ? arst_n : stage[1];
+  // Hand the reset port straight through for scan. The mux is a kit cell so
+  // that holding test_mode low in the constraints closes the port's path to
+  // the reset loads, which a synthesized mux can leave open.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage[1]),
+    .A2 (~test_mode),
+    .B1 (arst_n),
+    .B2 (test_mode),
+    .Y  (rst_n)
+  );
 
 endmodule

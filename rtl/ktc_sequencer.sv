@@ -56,7 +56,9 @@ module ktc_sequencer
   localparam int DELAYS = ROWS + COLS - 1;
   localparam int CLOCK_DELAY = FEED_LATENCY - 5;
   localparam int TAIL_BITS = $clog2(CLOCK_TAIL + 1);
-  localparam int SWITCH_DELAY = FEED_LATENCY + RESULT_SWITCH;
+  // The top registers the injection beside each tile, so the result tag
+  // leaves here a cycle ahead of the switch at the tile.
+  localparam int SWITCH_DELAY = FEED_LATENCY + RESULT_SWITCH - 1;
   localparam int SWITCH_BITS = $clog2(SWITCH_DELAY + 1);
 
   // Product slots: product n uses operand half and result buffer n mod 2.

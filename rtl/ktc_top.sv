@@ -285,6 +285,19 @@ module ktc_top
     .inject_setting(inject_setting)
   );
 
+  // Copy the injection settings next to the array. A slot is written at a
+  // pass start, four cycles before the injection registers first read it,
+  // and the other slot is left alone, so the copy changes no decision.
+  logic [1:0][25:0] inject_copy;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      inject_copy <= '0;
+    end else begin
+      inject_copy <= inject_setting;
+    end
+  end
+
   assign status = {14'd0, drain_active, fill_half,
                    3'd0, half_safe[1], half_format[1], half_state[1],
                    3'd0, half_safe[0], half_format[0], half_state[0]};
@@ -347,6 +360,7 @@ module ktc_top
   logic [TILES-1:0] link_fault;
 
   // A SRAMs, row feeders and tiles
+  logic [ROWS-1:0][CTL_BITS-1:0] a_ctl_next;
   logic [ROWS-1:0][CTL_BITS-1:0] row_ctl;
   logic [ROWS-1:0][3:0]          row_k;
   logic [ROWS-1:0]               row_half;
@@ -387,7 +401,8 @@ module ktc_top
       .a_data(a_data[r][0]),
       .a_par(a_par[r][0]),
       .a_ctl(a_ctl[r][0]),
-      .a_ctl_par(a_ctl_par[r][0])
+      .a_ctl_par(a_ctl_par[r][0]),
+      .a_ctl_next(a_ctl_next[r])
     );
 
     // The loader only writes an empty half and the feeder only reads a half
@@ -421,16 +436,17 @@ module ktc_top
 
     for (genvar c = 0; c < COLS; c++) begin : g_col
       localparam int T = COLS * r + c;
-      logic       tile_clk_en_q;
-      logic       tile_clk_en_d;
-      logic       tile_rst_n_q;
-      logic       link_fault_q;
-      logic       step_tag;
-      logic       result_side;
+      logic        tile_clk_en_q;
+      logic        tile_clk_en_d;
+      logic        tile_rst_n_q;
+      logic        link_fault_q;
+      logic [CTL_BITS-1:0] step_ctl_next;
       logic [25:0] step_setting;
       logic [25:0] result_setting;
-      logic       flip;
-      logic       affect_result;
+      logic        flip;
+      logic        affect_result;
+      logic [1:0]  inject_kind_q;
+      logic [7:0]  inject_bit_q;
 
       always_ff @(posedge clk) begin
         tile_clk_en_q <= !core_rst_n || tile_clk_en[T];
@@ -451,16 +467,33 @@ module ktc_top
 
       assign evt_link_tiles[T] = link_fault_q;
 
-      // Injection for the tile, which registers it. An A-word flip follows
-      // the steps at the west inputs so that it covers exactly the steps of
-      // its pass. Result flips and drops follow the result-side pass tag,
-      // which switches between the results of two passes.
-      assign step_tag = a_ctl[r][c][CTL_TAG];
-      assign result_side = result_tag[r+c];
-      assign step_setting = inject_setting[step_tag];
-      assign result_setting = inject_setting[result_side];
-      assign flip = a_ctl[r][c][CTL_VALID] && step_setting[17:16] == INJ_A_WORD && step_setting[T];
+      // Injection for the tile, decided a cycle ahead and registered beside
+      // it. An A-word flip follows the step that reaches the west inputs in
+      // the next cycle, so that it covers exactly the steps of its pass.
+      // That step is at the west inputs of the tile to the west now, because
+      // a tile is clocked only in the cycle after its west neighbour. Result
+      // flips and drops follow the result-side pass tag, which switches
+      // between the results of two passes and comes a cycle early.
+      if (c == 0) begin : g_first
+        assign step_ctl_next = a_ctl_next[r];
+      end else begin : g_next
+        assign step_ctl_next = a_ctl[r][c-1];
+      end
+
+      assign step_setting = inject_copy[step_ctl_next[CTL_TAG]];
+      assign result_setting = inject_copy[result_tag[r+c]];
+      assign flip = step_ctl_next[CTL_VALID] && step_setting[17:16] == INJ_A_WORD && step_setting[T];
       assign affect_result = result_setting[T] && (result_setting[17:16] == INJ_RESULT || result_setting[17:16] == INJ_DROP);
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          inject_kind_q <= INJ_OFF;
+          inject_bit_q <= '0;
+        end else begin
+          inject_kind_q <= flip ? INJ_A_WORD : affect_result ? result_setting[17:16] : INJ_OFF;
+          inject_bit_q <= flip ? step_setting[25:18] : result_setting[25:18];
+        end
+      end
 
       ktc_tile u_tile (
         .clk(clk),
@@ -470,8 +503,8 @@ module ktc_top
         .scan_out(scan_chain[r][c+1]),
         .tile_clk_en(tile_clk_en_q),
         .tile_row(2'(r)),
-        .tile_inject_kind(flip ? INJ_A_WORD : affect_result ? result_setting[17:16] : INJ_OFF),
-        .tile_inject_bit(flip ? step_setting[25:18] : result_setting[25:18]),
+        .tile_inject_kind(inject_kind_q),
+        .tile_inject_bit(inject_bit_q),
         .tile_link_fault(link_fault[T]),
         .a_in_data(a_data[r][c]),
         .a_in_par(a_par[r][c]),
