@@ -263,7 +263,7 @@ def faults_mixed():
     for column in range(64):
         pair.outputs[(48 + column % 16, column)] = m.FP32_NAN
 
-    west = random_product(503, safe=True, injection=m.Injection(m.tile_bit(1, 0), m.KIND_A_WORD, 100))
+    west = random_product(503, safe=True, injection=m.Injection(m.tile_bit(1, 0), m.KIND_A_WORD, 212))
     west.registers = dict(fault_tiles=0, link_tiles=0x00E0, fault_counts=0x02000002,
                           irq=m.IRQ_DONE | m.IRQ_UNCORRECTABLE, last_product=0b111)
     for column in range(64):
@@ -282,7 +282,23 @@ def faults_mixed():
                             irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
     for column in range(32, 64):
         normal.outputs[(column % 16, column)] = m.FP32_NAN
-    return [transient, pair, west, east, drop, normal]
+    # A-word flips in several tiles at once, in lanes 15 and 12
+    spread = random_product(507, injection=m.Injection(m.tile_bit(0, 2) | m.tile_bit(1, 1) | m.tile_bit(2, 0),
+                                                       m.KIND_A_WORD, 244))
+    spread.registers = dict(fault_tiles=0, link_tiles=0x0EC8, fault_counts=0,
+                            irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    corner = random_product(508, injection=m.Injection(m.tile_bit(0, 0) | m.tile_bit(1, 2) | m.tile_bit(3, 1),
+                                                       m.KIND_A_WORD, 200))
+    corner.registers = dict(fault_tiles=0, link_tiles=0xC08E, fault_counts=0,
+                            irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    for product, flagged in ((spread, 0x0EC8), (corner, 0xC08E)):
+        for tile in range(16):
+            if flagged >> tile & 1:
+                row, column = divmod(tile, 4)
+                for i in range(16):
+                    for j in range(16):
+                        product.outputs[(16 * row + i, 16 * column + j)] = m.FP32_NAN
+    return [transient, pair, west, east, drop, normal, spread, corner]
 
 
 def directed():
