@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 set reports $::env(TILE_REPORTS)
 file mkdir $reports
 
-# Count cells (taps aside), flops, clock gates and each threshold flavour's share
+# Count cells (taps and fillers aside), flops, clock gates and each threshold flavour's share
 proc cell_summary {} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set total 0
@@ -46,7 +46,7 @@ proc cell_summary {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
-        if {[string match TAPCELL* $name] || ![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} continue
+        if {[string match TAPCELL* $name] || [string match FILLER* $name] || ![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour]} continue
         incr total
         dict incr flavours $flavour
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
@@ -59,4 +59,18 @@ proc cell_summary {} {
         append text [format " %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
     }
     return $text
+}
+
+# Worst setup slack at SS and hold slack at SS and FF, with the setup TNS
+proc slack_summary {} {
+    set text ""
+    foreach {corner kind label} {ss max "setup SS" ss min "hold SS" ff min "hold FF"} {
+        with_output_to_variable report { report_checks -scenes $corner -path_delay $kind -format slack_only -digits 1 }
+        set slack none
+        regexp {(-?[\d.]+)\s*$} $report -> slack
+        append text "$label $slack ps, "
+    }
+    with_output_to_variable tns { report_tns -digits 1 }
+    regexp {(-?[\d.]+)\s*$} $tns -> tns
+    append text "setup TNS $tns ps"
 }

@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/load.tcl
 # product, aligned products. Blocks keep to the outer corner of their slice, which
 # leaves the multipliers the slice and the tree the cross round the middle, where its
 # stage registers stand; the accumulators stand below them, towards the result pins.
-# Each stack is as wide as the scan twin of its widest flop, so that the scan swap
-# needs no room that is not there.
+# Each stack is as wide as its widest scan flop. The flops are already swapped for
+# their scan twins here, and a plain flop counts at its twin's width.
 
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
@@ -74,6 +74,7 @@ proc with_parity {prefix} {
 # in any of its rows (taps) push the whole stack on, east or with westwards set
 # west, so that it stays straight.
 set fixed_count 0
+set slice_registers {}
 proc place_stack {flops x y {westwards 0}} {
     set width [stack_width $flops]
     set top [expr {$y + [llength $flops] * $::row_height}]
@@ -106,6 +107,7 @@ proc place_stack {flops x y {westwards 0}} {
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
         dict lappend ::taken $row_y [list $x [expr {$x + $width}]]
+        lappend ::slice_registers [list $inst $width]
         incr ::fixed_count
         set row_y [expr {$row_y + $::row_height}]
     }
@@ -200,5 +202,18 @@ puts "slice placement: $fixed_count registers fixed, by the patterns:"
 foreach pattern [lsort -unique $patterns_used] {
     puts "  $pattern"
 }
+
+# Record each register's site and stack width for the checks after routing
+set sites [open $::env(TILE_SLICE_SITES) w]
+puts $sites "instance\tmaster\tx_um\ty_um\torient\tstack_width_um"
+foreach item $slice_registers {
+    lassign $item inst width
+    lassign [$inst getLocation] x y
+    puts $sites [join [list [$inst getName] [[$inst getMaster] getName] \
+        [format %.3f [expr {$x / double($db_units)}]] [format %.3f [expr {$y / double($db_units)}]] \
+        [$inst getOrient] [format %.3f [expr {$width / double($db_units)}]]] \t]
+}
+close $sites
+puts "slice placement: [llength $slice_registers] sites in $::env(TILE_SLICE_SITES)"
 
 write_db $::env(STAGE_OUT)

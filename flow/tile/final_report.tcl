@@ -1,0 +1,45 @@
+# Tile final timing report
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+# parasitics from the routed wires
+set spef [file rootname $::env(STAGE_OUT)].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+set summary [slack_summary]
+puts "routed: $summary"
+with_output_to_variable details {
+    report_clock_latency -corner ss -digits 1
+    report_clock_latency -corner ff -digits 1
+    report_clock_skew -corner ss -digits 1
+    report_clock_skew -corner ff -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -scenes ss -path_delay max -format end -group_path_count 20 -digits 1
+    report_checks -scenes ss -path_delay min -format end -group_path_count 10 -digits 1
+    report_checks -scenes ff -path_delay min -format end -group_path_count 10 -digits 1
+    report_checks -scenes ss -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+}
+
+# wire length of the signal and clock nets
+set units [$block getDbUnitsPerMicron]
+set length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set length [expr {$length + [$wire getLength]}]
+    }
+}
+set length [format "routed wire length %.0f um" [expr {$length / double($units)}]]
+
+set report [open $::env(STAGE_OUT) w]
+puts $report "routed tile with [file tail $::env(TILE_SDC)], extracted parasitics\n"
+puts $report [cell_summary]
+puts $report $summary
+puts $report $length
+puts $report $details
+close $report
+puts "final report in $::env(STAGE_OUT)"

@@ -1,0 +1,22 @@
+# Picture of the routed tile
+
+if {![gui::enabled]} {
+    # read the DEF, then draw in the headless viewer, which runs this file again
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(STAGE_IN)
+    gui::show "source [file normalize [info script]]" false
+} else {
+    # signal and clock wires on M2 to M5 over the cell outlines, without fillers or supplies
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/M1" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+
+    gui::fit
+    save_image -resolution $::env(PICTURE_RESOLUTION) $::env(STAGE_OUT)
+}
