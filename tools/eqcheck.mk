@@ -9,8 +9,8 @@ EQCHECK_DIR = $(shell readlink -m $(BUILD_DIR))/eqcheck
 
 # The netlists proved are written from the last layout database of each level. Point
 # these at the routed databases once routing is in, or at a netlist (.v) to prove it as it is.
-TILE_EQCHECK_SOURCE ?= $(TILE_DIR)/3_4_place.odb
-TOP_EQCHECK_SOURCE ?= $(TOP_DIR)/3_3_place.odb
+TILE_EQUIVALENCE_SOURCE ?= $(TILE_DIR)/6_final.odb
+TOP_EQUIVALENCE_SOURCE ?= $(TOP_DIR)/3_3_place.odb
 
 # hints of the synthesis run that made each netlist
 TILE_EQCHECK_HINTS ?= $(TILE_DIR)/1_synth.v.hints
@@ -23,37 +23,37 @@ EQCHECK_SCAN_OUTPUTS ?= scan_out
 
 export EQCHECK_EXE SYNTH_EXE EQCHECK_WALL EQCHECK_SCAN_CELLS EQCHECK_SCAN_ENABLE EQCHECK_SCAN_OUTPUTS
 
-.PHONY: tile-eqcheck top-eqcheck
+.PHONY: tile-equivalence top-equivalence
 
 # tile, with its inferred clock gates taken as enables
-tile-eqcheck: export EQCHECK_TOP = $(TILE_TOP)
-tile-eqcheck: export EQCHECK_SOURCE = $(TILE_EQCHECK_SOURCE)
-tile-eqcheck: export EQCHECK_HINTS = $(TILE_EQCHECK_HINTS)
-tile-eqcheck: export EQCHECK_RTL = $(TILE_RTL)
-tile-eqcheck: export EQCHECK_LIBS = $(SS_LIBS)
-tile-eqcheck: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
-tile-eqcheck: export EQCHECK_CLOCKS = clk
-tile-eqcheck: export EQCHECK_CLOCK_GATES = as_enables
-tile-eqcheck: export EQCHECK_WORK = $(EQCHECK_DIR)/tile
-tile-eqcheck: export EQCHECK_PNR = $(PNR)
-tile-eqcheck:
+tile-equivalence: export EQCHECK_TOP = $(TILE_TOP)
+tile-equivalence: export EQCHECK_SOURCE = $(TILE_EQUIVALENCE_SOURCE)
+tile-equivalence: export EQCHECK_HINTS = $(TILE_EQCHECK_HINTS)
+tile-equivalence: export EQCHECK_RTL = $(TILE_RTL)
+tile-equivalence: export EQCHECK_LIBS = $(SS_LIBS)
+tile-equivalence: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+tile-equivalence: export EQCHECK_CLOCKS = clk
+tile-equivalence: export EQCHECK_CLOCK_GATES = as_enables
+tile-equivalence: export EQCHECK_WORK = $(EQCHECK_DIR)/tile
+tile-equivalence: export EQCHECK_PNR = $(PNR)
+tile-equivalence:
 	@$(EQCHECK_SCRIPT)
 
 # Top, with the tiles and SRAMs compared at their pins. The tiles are read as their
 # slow views, as in synthesis, so that the checker can read the synthesis stages.
 # The register block runs on the divided clock, so the control rule is off, and
 # glitches and crossings between the two clocks are left to timing.
-top-eqcheck: export EQCHECK_TOP = $(TOP_NAME)
-top-eqcheck: export EQCHECK_SOURCE = $(TOP_EQCHECK_SOURCE)
-top-eqcheck: export EQCHECK_HINTS = $(TOP_EQCHECK_HINTS)
-top-eqcheck: export EQCHECK_RTL = $(TOP_RTL)
-top-eqcheck: export EQCHECK_LIBS = $(SS_LIBS)
-top-eqcheck: export EQCHECK_MACRO_LIBS = $(TOP_MACRO_LIBS)
-top-eqcheck: export EQCHECK_BLACKBOXES = $(TILE_MASTER)
-top-eqcheck: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
-top-eqcheck: export EQCHECK_CLOCKS = clk
-top-eqcheck: export EQCHECK_CONTROL_RULE = off
-top-eqcheck: export EQCHECK_WORK = $(EQCHECK_DIR)/top
-top-eqcheck: export EQCHECK_PNR = $(PNR)
-top-eqcheck:
+top-equivalence: export EQCHECK_TOP = $(TOP_NAME)
+top-equivalence: export EQCHECK_SOURCE = $(TOP_EQUIVALENCE_SOURCE)
+top-equivalence: export EQCHECK_HINTS = $(TOP_EQCHECK_HINTS)
+top-equivalence: export EQCHECK_RTL = $(TOP_RTL)
+top-equivalence: export EQCHECK_LIBS = $(SS_LIBS)
+top-equivalence: export EQCHECK_MACRO_LIBS = $(TOP_MACRO_LIBS)
+top-equivalence: export EQCHECK_BLACKBOXES = $(TILE_MASTER)
+top-equivalence: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+top-equivalence: export EQCHECK_CLOCKS = clk
+top-equivalence: export EQCHECK_CONTROL_RULE = off
+top-equivalence: export EQCHECK_WORK = $(EQCHECK_DIR)/top
+top-equivalence: export EQCHECK_PNR = $(PNR)
+top-equivalence:
 	@$(EQCHECK_SCRIPT)
