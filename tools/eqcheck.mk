@@ -53,6 +53,7 @@ top-equivalence: export EQCHECK_BLACKBOXES = $(TILE_MASTER)
 top-equivalence: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
 top-equivalence: export EQCHECK_CLOCKS = clk
 top-equivalence: export EQCHECK_CONTROL_RULE = off
+top-equivalence: export EQCHECK_CLOCK_GATES = as_enables
 top-equivalence: export EQCHECK_WORK = $(EQCHECK_DIR)/top
 top-equivalence: export EQCHECK_PNR = $(PNR)
 top-equivalence:
