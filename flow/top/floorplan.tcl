@@ -57,10 +57,11 @@ set south_strip $::env(TOP_SOUTH_STRIP)
 set writeback_gap $::env(TOP_WRITEBACK_GAP)
 set margin $::env(TOP_CORE_MARGIN)
 
-set tile_pitch_x [expr {$tile_width + $channel}]
-set tile_pitch_y [expr {$tile_height + $channel}]
-set array_width [expr {4 * $tile_width + 3 * $channel}]
-set array_height [expr {4 * $tile_height + 3 * $channel}]
+# Round the pitch down to the site and row grid, so that no channel exceeds its width.
+set tile_pitch_x [floor_to [expr {$tile_width + $channel}] $site_width]
+set tile_pitch_y [floor_to [expr {$tile_height + $channel}] $row_height]
+set array_width [expr {3 * $tile_pitch_x + $tile_width}]
+set array_height [expr {3 * $tile_pitch_y + $tile_height}]
 set pair_width [expr {2 * $sram_width + $feeder}]
 set b_row_width [expr {4 * $pair_width + 3 * $::env(TOP_B_PAIR_GAP)}]
 set core_width [ceil_to [expr {max($b_row_width, $pair_width + $a_gap + $array_width + $east_strip)}] $site_width]
