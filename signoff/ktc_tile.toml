@@ -50,3 +50,8 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# the SRAMs of the top that hosts the tile's bench, with the project's own model
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]

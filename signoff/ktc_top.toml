@@ -4,6 +4,9 @@ patience = 4
 # the register block clock is clk divided by two in the block
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+tile_views = "build/top/views"
+
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/6_final.def"
@@ -22,11 +25,12 @@ sdc = ["constraints/ktc_top.shift.sdc"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
 
+# views of the tile that the top was built with
 [[macro]]
 name = "ktc_tile"
-lef = "build/tile/ktc_tile.lef"
+lef = "$tile_views/ktc_tile.lef"
 gds = "build/tile/6_final.gds"
-lib = { slow = "build/tile/ktc_tile_slow.lib", fast = "build/tile/ktc_tile_fast.lib" }
+lib = { slow = "$tile_views/ktc_tile_slow.lib", fast = "$tile_views/ktc_tile_fast.lib", typical = "$tile_views/ktc_tile_typical.lib" }
 
 [[crossing]]
 scheme = "reset"
