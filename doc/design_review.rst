@@ -63,12 +63,12 @@ First review
    * - The B SRAM pairs do not fit within the 72 um column pitch
      - serious
      - The B row spans the full width at about 107 um pitch with 35 um feeder channels, and the A stack sits under it
-     - Top floorplan and placement picture. Global route is the next stage.
+     - Top floorplan, placement picture and floorplan check (run top-1). Detailed routing is the next stage.
      - open
    * - No horizontal routing over the B row for the shared B buses
      - serious
      - A routing band of about 35 um between the B row and the array
-     - Global route overflow and congestion map of the top
+     - Global route of the placed top: no overflow, hottest spots in the B feeder channels (run top-1). The routed top is still to come.
      - open
    * - SRAM hold buffers (about 26,600) missing from the cell budget
      - serious

@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow at full size, from a clean build of the commit named. Slack is setup at SS (0.63 V, 100 C) with 5% derates and the locked 27 ps uncertainty, and hold is at SS and FF with 8 ps, all with ideal clocks until the clock tree exists. Overflow is from a global route of the placed design. Area is standard-cell area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile-1
+     - ``ktc_tile``
+     - placement
+     - +10.1
+     - 0
+     - +51.5 / +18.8
+     - 0
+     - not run
+     - 3,268
+   * - top-1a
+     - ``ktc_top``
+     - placement
+     - -88.6
+     - -2,287
+     - not run
+     - 0
+     - not run
+     - 147,352 (with macros)
+   * - tile-2
+     - ``ktc_tile``
+     - routed, GDS, views
+     - +29.0 (sign-off +40.1)
+     - 0
+     - +21.4 / +7.6
+     - 0
+     - 0 router; deck clean beyond stock rules
+     - 3,614
+   * - top-1b
+     - ``ktc_top``
+     - placement, routed tile views
+     - +28.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 147,005 (with macros)
+
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`top-1`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``.
