@@ -8,7 +8,7 @@ The picture shows the placed top level: the B SRAM row across the north, the A S
 
 ## Targets and results
 
-Figures come from the runs named, on commit `FIGURES_COMMIT`. The design is not signed off. The tile is routed and passes the sign-off command's layout, timing, DRC, LVS and equivalence checks; the top is placed.
+Figures come from the runs named, on commit `344ee81`. The design is not signed off. The tile is routed and passes the sign-off command's layout, timing, DRC, LVS and equivalence checks; the top is placed.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
