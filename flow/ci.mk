@@ -20,7 +20,7 @@ ci-function:
 
 # the flow at full size, as far as it goes (the tile through routing, the top to
 # placement), and its slack and router violations against the pending list
-ci-flow: tile top
+ci-flow: tile tile-place top
 	python3 scripts/check_flow.py tile place $(TILE_REPORTS)/place.rpt
 	python3 scripts/check_flow.py tile route $(TILE_REPORTS)/final.rpt --drc $(TILE_REPORTS)/route_drc.rpt
 	python3 scripts/check_flow.py top place $(TOP_REPORTS)/place.rpt
