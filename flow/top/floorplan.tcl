@@ -42,6 +42,12 @@ proc snap_y {y} { expr {round($y / $::row_height) * $::row_height} }
 proc ceil_to {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 proc floor_to {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
+# Macros go on the M4 and M5 track pitch (48 nm from the die origin), because the
+# pins of the SRAMs and tiles lie on that pitch and the router finds no access to
+# a pin off its track.
+set track 0.048
+proc snap_track {value} { expr {round($value / $::track) * $::track} }
+
 # Outline
 #
 # Width: the B row spans the die, four SRAM pairs with their feeder channels, and
@@ -58,8 +64,8 @@ set writeback_gap $::env(TOP_WRITEBACK_GAP)
 set margin $::env(TOP_CORE_MARGIN)
 
 # Round the pitch down to the site and row grid, so that no channel exceeds its width.
-set tile_pitch_x [floor_to [expr {$tile_width + $channel}] $site_width]
-set tile_pitch_y [floor_to [expr {$tile_height + $channel}] $row_height]
+set tile_pitch_x [floor_to [expr {$tile_width + $channel}] $track]
+set tile_pitch_y [floor_to [expr {$tile_height + $channel}] $track]
 set array_width [expr {3 * $tile_pitch_x + $tile_width}]
 set array_height [expr {3 * $tile_pitch_y + $tile_height}]
 set pair_width [expr {2 * $sram_width + $feeder}]
@@ -86,15 +92,15 @@ set y1 [expr {$margin + $core_height}]
 #
 # Tile (r, c) with row 0 at the north, so that B enters the array from the B row.
 # Every tile keeps R0: A must leave east at the heights where it entered west.
-set array_x [snap_x [expr {$x0 + $pair_width + $a_gap}]]
-set array_top [snap_y [expr {$y1 - $sram_height - $band}]]
-set array_y [snap_y [expr {$array_top - $array_height}]]
+set array_x [snap_track [expr {$x0 + $pair_width + $a_gap}]]
+set array_y [floor_to [expr {$y1 - $sram_height - $band - $array_height}] $track]
+set array_top [expr {$array_y + $array_height}]
 foreach inst $tiles {
     if {![regexp {^g_row\[(\d)\]\.g_col\[(\d)\]\.u_tile$} [plain_name $inst] -> row column]} {
         error "floorplan: no row and column in tile [$inst getName]"
     }
-    set x [snap_x [expr {$array_x + $column * $tile_pitch_x}]]
-    set y [snap_y [expr {$array_top - $row * $tile_pitch_y - $tile_height}]]
+    set x [expr {$array_x + $column * $tile_pitch_x}]
+    set y [expr {$array_y + (3 - $row) * $tile_pitch_y}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
@@ -102,7 +108,7 @@ foreach inst $tiles {
 proc place_pair {pair x y} {
     set west [dict get $pair 0]
     set east [dict get $pair 1]
-    set east_x [snap_x [expr {$x + $::sram_width + $::feeder}]]
+    set east_x [snap_track [expr {$x + $::sram_width + $::feeder}]]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
     place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
 }
@@ -110,20 +116,22 @@ proc place_pair {pair x y} {
 # B row along the north edge, one pair above each array column's share of the width
 set b_pitch [expr {($core_width - $pair_width) / 3}]
 dict for {column pair} $b_srams {
-    place_pair $pair [snap_x [expr {$x0 + $column * $b_pitch}]] [floor_to [expr {$y1 - $sram_height}] $row_height]
+    place_pair $pair [snap_track [expr {$x0 + $column * $b_pitch}]] [floor_to [expr {$y1 - $sram_height}] $track]
 }
 
 # A stack west of the array, from the array's top edge down, pair r beside array row r
-set sram_step [ceil_to $sram_height $row_height]
+# Leave a micron between stacked SRAMs, because a pin at the top of one stands
+# within spacing of the obstruction of the one above when they abut.
+set sram_step [ceil_to [expr {$sram_height + 1.0}] $track]
 dict for {row pair} $a_srams {
-    place_pair $pair $x0 [expr {$array_top - ($row + 1) * $sram_step}]
+    place_pair $pair [snap_track $x0] [floor_to [expr {$array_top - ($row + 1) * $sram_step}] $track]
 }
 
 # Result pairs under the array, each centred under two columns, above the port strip
-set r_y [snap_y [expr {$array_y - $writeback_gap - $sram_height}]]
+set r_y [floor_to [expr {$array_y - $writeback_gap - $sram_height}] $track]
 dict for {buffer pair} $r_srams {
     set centre [expr {$array_x + (2 * $buffer + 1) * $tile_pitch_x - $channel / 2}]
-    place_pair $pair [snap_x [expr {$centre - $pair_width / 2}]] $r_y
+    place_pair $pair [snap_track [expr {$centre - $pair_width / 2}]] $r_y
 }
 
 # Region that holds a group of cells and lets others in too

@@ -1,0 +1,58 @@
+# Top level ktc_top from the clock tree to the final database
+
+# the tile's fast view, for hold at FF
+TOP_FAST_MACRO_LIBS = $(SRAM_LIB) $(TILE_VIEW_FAST)
+
+# Clock tree, at SS: buffers, skew and cluster size in ps and sinks. The tile's own
+# insertion (min and max in ps, from its final report) is given to the builder.
+TOP_CLOCK_BUFFERS ?= BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+TOP_CLOCK_MAX_SKEW ?= 40
+TOP_CLOCK_CLUSTER ?= 32
+TOP_TILE_INSERTION_SS ?= 143 192
+TOP_TILE_INSERTION_FF ?= 90 127
+TOP_TILE_INSERTION_TRIM ?= 20
+TOP_SRAM_LEAD ?= 50
+TOP_SRAM_BUFFER_DELAY ?= 40
+TOP_SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
+
+# repair margins in ps, and the routing layers; M8 and M9 carry the power grid
+TOP_SETUP_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 5
+TOP_SIGNAL_LAYERS ?= M2-M7
+TOP_CLOCK_LAYERS ?= M4-M7
+
+TOP_FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+
+export SRAM_MASTER TILE_MASTER TOP_FAST_MACRO_LIBS TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_CLOCK_CLUSTER
+export TOP_TILE_INSERTION_SS TOP_TILE_INSERTION_FF TOP_TILE_INSERTION_TRIM TOP_SRAM_LEAD TOP_SRAM_BUFFER_DELAY TOP_SRAM_CLOCK_BUFFER
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_FILL_CELLS
+
+TOP_BACKEND_SETTINGS = clock=$(TOP_CLOCK_BUFFERS),$(TOP_CLOCK_MAX_SKEW),$(TOP_CLOCK_CLUSTER) \
+  tile_insertion=$(TOP_TILE_INSERTION_SS),$(TOP_TILE_INSERTION_FF),$(TOP_TILE_INSERTION_TRIM) \
+  sram=$(TOP_SRAM_LEAD),$(TOP_SRAM_BUFFER_DELAY),$(TOP_SRAM_CLOCK_BUFFER) margins=$(TOP_SETUP_MARGIN),$(TOP_HOLD_MARGIN) \
+  layers=$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS) fill=$(TOP_FILL_CELLS)
+
+# The stages' own settings go to a file of their own, rewritten only when they change,
+# which each stage's stamp reads as an input.
+TOP_BACKEND_SETTINGS_FILE := $(TOP_STAMPS)/backend_settings
+TOP_BACKEND_INPUTS = $(TOP_FLOW)/load_corners.tcl $(TILE_VIEW_FAST) $(TOP_BACKEND_SETTINGS_FILE)
+TOP_BACKEND_STAMPS = $(addprefix $(TOP_STAMPS)/,4_1_cts 4_2_repair 5_1_grt 5_2_route 6_1_fill 6_2_final)
+$(TOP_BACKEND_STAMPS): $(TOP_BACKEND_SETTINGS_FILE) $(TILE_VIEW_FAST)
+
+$(TOP_BACKEND_SETTINGS_FILE): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' '$(TOP_BACKEND_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: top-cts top-route top-final
+
+top-cts: $(TOP_DIR)/4_2_repair.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+
+$(eval $(call top_layout_step,4_1_cts,cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_DIR)/4_1_cts.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,4_2_repair,cts_repair.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_DIR)/4_2_repair.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,5_1_grt,global_route.tcl,$(TOP_DIR)/4_2_repair.odb,$(TOP_DIR)/5_1_grt.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,5_2_route,detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_DIR)/5_2_route.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,6_1_fill,fill.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/6_1_fill.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,6_2_final,final.tcl,$(TOP_DIR)/6_1_fill.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v,$(TOP_BACKEND_INPUTS)))
