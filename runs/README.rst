@@ -52,4 +52,14 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - not run
      - 147,005 (with macros)
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`top-1`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``.
+   * - top-2
+     - ``ktc_top``
+     - detailed route
+     - +62.7 (at global route)
+     - 0
+     - +39.1 / +12.5
+     - 0
+     - 0 router
+     - 61,260 cells
+
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`top-1`, :doc:`top-2`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``.

@@ -8,7 +8,7 @@ The picture shows the placed top level: the B SRAM row across the north, the A S
 
 ## Targets and results
 
-Figures come from the runs named, on commit `344ee81`. The design is not signed off. The tile is routed and passes the sign-off command's layout, timing, DRC, LVS and equivalence checks; the top is placed.
+Figures come from the runs named, on commit `95e28c2`. The design is not signed off. The tile is routed and passes the sign-off command's layout, timing, DRC, LVS and equivalence checks. The top is routed with no router violation, but not yet filled, streamed or signed off.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
@@ -16,25 +16,25 @@ Figures come from the runs named, on commit `344ee81`. The design is not signed 
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
 | Setup at SS, tile | 0 ps | +40.1 ps routed (sign-off), hold +21.0 SS / +7.4 FF | tile-2 |
-| Setup at SS, top | 0 ps | +28.9 ps (placed, ideal clocks) | top-1 |
+| Setup at SS, top | 0 ps | +62.7 ps at global route, hold +39.1 SS / +12.5 FF | top-2 |
 | Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized | tile-1 |
 | Top's own cells | about 25,000 (limit 75,000) | 32,032 synthesized | top-1 |
 | Outline | about 1.2:1 from 68% tile utilization | tile 71.5 x 72.4 um, top 477.6 x 580.5 um (1.22:1) | tile-1, top-1 |
 | Tile channels | at most 12 um | 11.88 to 11.98 um | top-1 |
 | SLVT share | at most 28% | tile 14.9% routed | tile-2 |
-| Clock insertion and skew | 640 ps and 120 ps | tile 142 to 192 ps, 20 ps skew; top tree not yet built | tile-2 |
+| Clock insertion and skew | 640 ps and 120 ps | at most about 495 ps; tile and top registers within 140.4 ps (missed) | tile-2, top-2 |
 | Idle power | at most 14% of full load | not yet measured | |
 | Static IR drop | 3% a rail (top 2.5%, tile 0.5%) | not yet run | |
 
 ## State
 
-Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench (all runs pass, and the mutant check passes at the top), and both levels placed at full size on their designed floorplans. The tile is also through scan, clock tree, routing, GDS and its hand-off views, with its slice and scan shift checks, and the last netlist of each level is proved equal to the RTL.
+Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench (all runs pass, and the mutant check passes at the top), and both levels placed and routed at full size on their designed floorplans. The tile is also through scan, clock tree, routing, GDS and its hand-off views, with its slice and scan shift checks, and the last netlist of each level is proved equal to the RTL.
 
-Open: the top's clock tree, routing and GDS, whole sign-off runs that pass at both levels, coverage and RTL freeze, and the own checks of insertion and skew through the hierarchy, flat timing, SLVT share, idle power and the four-state reset check. `signoff/pending` lists every known miss with its reason.
+Open: the top's fill, final database and GDS, the skew through the hierarchy (140.4 ps against 120), whole sign-off runs that pass at both levels, coverage and RTL freeze, and the own checks of insertion and skew through the hierarchy, flat timing, SLVT share, idle power and the four-state reset check. `signoff/pending` lists every known miss with its reason.
 
 ## Using the repository
 
-The test command is `make ci`. It runs the model's self-test, the sign-off command's function checks (lock, design, bench and mutants) at both levels, the flow at full size (the tile through routing, the top to placement) with its slack and router violations held to `signoff/pending`, the equivalence check of each level's last netlist, the early sign-off run on each level, the floorplan check, and the tile's slice and scan shift checks. Each of the project's own checks is also run once on a damaged input and must fail. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the model's self-test, the sign-off command's function checks (lock, design, bench and mutants) at both levels, the flow at full size (both levels through detailed routing) with its slack and router violations held to `signoff/pending`, the equivalence check of each level's last netlist, the early sign-off run on each level, the floorplan check, and the tile's slice and scan shift checks. Each of the project's own checks is also run once on a damaged input and must fail. `.ci/run` installs what it needs and calls it.
 
 | Command | Result |
 | --- | --- |
