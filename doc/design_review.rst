@@ -63,18 +63,18 @@ First review
    * - The B SRAM pairs do not fit within the 72 um column pitch
      - serious
      - The B row spans the full width at about 107 um pitch with 35 um feeder channels, and the A stack sits under it
-     - Top floorplan, placement picture and floorplan check (run top-1). Detailed routing is the next stage.
-     - open
+     - Top floorplan, placement picture and floorplan check (run top-1), and the routed top with no router violation (run top-2)
+     - covered
    * - No horizontal routing over the B row for the shared B buses
      - serious
      - A routing band of about 35 um between the B row and the array
-     - Global route of the placed top: no overflow, hottest spots in the B feeder channels (run top-1). The routed top is still to come.
-     - open
+     - Global route of the top with no overflow (4.2% of the die above 100% demand, hottest in the B feeder channels) and detailed routing with no violation (run top-2)
+     - covered
    * - SRAM hold buffers (about 26,600) missing from the cell budget
      - serious
      - SRAM clock pins on their own branch about 50 ps ahead of their drivers
-     - Hold repair count and clock arrival at each SRAM after the top's clock tree
-     - open
+     - Hold repair after the top's clock tree added 4 cells at SRAM pins, with SRAM clock pins at 368 to 420 ps against 428 to 533 ps at the top's registers (run top-2)
+     - covered
    * - ``axil_phase`` cannot meet 720 ps on ``clk``
      - serious
      - ``axil_phase`` has the 430 ps budget of the other ``clk`` ports
