@@ -18,13 +18,13 @@ ci-function:
 	signoff run signoff/ktc_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci_top_function
 	signoff run signoff/ktc_tile.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci_tile_function
 
-# the flow at full size, as far as it goes (both levels through detailed routing),
-# and its slack and router violations against the pending list; the top's slack is
-# read at global route, the last stage that reports it
+# The flow at full size, as far as it goes (both levels through detailed routing),
+# with the last slack and the router's violations against the pending list. The top's
+# slack is read at global route, the last stage that reports it. Placement slack is an
+# estimate ahead of the tree and its repair, so it is reported and not judged.
 ci-flow: tile tile-place top top-route
-	python3 scripts/check_flow.py tile place $(TILE_REPORTS)/place.rpt
+	grep -h '^worst slack max\|^wns max' $(TILE_REPORTS)/place.rpt $(TOP_REPORTS)/place.rpt
 	python3 scripts/check_flow.py tile route $(TILE_REPORTS)/final.rpt --drc $(TILE_REPORTS)/route_drc.rpt
-	python3 scripts/check_flow.py top place $(TOP_REPORTS)/place.rpt
 	python3 scripts/check_flow.py top route $(TOP_REPORTS)/global_route.rpt --drc $(TOP_REPORTS)/route_drc.rpt
 
 # the last netlist of each level's flow proved equal to the RTL
