@@ -40,4 +40,6 @@ The SRAM clock pins are taken off before the tree is built and each is hung on a
 
 Global routing on M2 to M7 ended with no overflow, and detailed routing with no violation. The routed netlist was proved equal to the RTL, with the tiles and SRAMs compared at their pins.
 
+A rebuild from a clean checkout in another folder did not give the same layout. It read +30.5 ps of setup, +28.0 and +12.3 ps of hold and 153.3 ps between the tile and top registers at global route, with no router violation, and its placement estimate was -25.6 ps on the ``ld_last`` port path, which the repair after the tree closes. The cause of the difference between build folders is not yet found, so CI judges the slack at the last stage only.
+
 Misses and what is not run: the registers of the tiles and the top lie within 140.4 ps at global route, over the 120 ps target, with the top's registers late against the tile pins. Insertion through the hierarchy is at most about 303 + 192 = 495 ps at SS, inside 640 ps. Fill, the final database, the GDS, IR drop and the sign-off command's layout and timing checks of the top are not run yet.

@@ -22,7 +22,7 @@ Figures come from the runs named, on commit `95e28c2`. The design is not signed 
 | Outline | about 1.2:1 from 68% tile utilization | tile 71.5 x 72.4 um, top 477.6 x 580.5 um (1.22:1) | tile-1, top-1 |
 | Tile channels | at most 12 um | 11.88 to 11.98 um | top-1 |
 | SLVT share | at most 28% | tile 14.9% routed | tile-2 |
-| Clock insertion and skew | 640 ps and 120 ps | at most about 495 ps; tile and top registers within 140.4 ps (missed) | tile-2, top-2 |
+| Clock insertion and skew | 640 ps and 120 ps | at most about 495 ps; tile and top registers within 140.4 to 153.3 ps (missed) | tile-2, top-2 |
 | Idle power | at most 14% of full load | not yet measured | |
 | Static IR drop | 3% a rail (top 2.5%, tile 0.5%) | not yet run | |
 
@@ -30,7 +30,7 @@ Figures come from the runs named, on commit `95e28c2`. The design is not signed 
 
 Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench (all runs pass, and the mutant check passes at the top), and both levels placed and routed at full size on their designed floorplans. The tile is also through scan, clock tree, routing, GDS and its hand-off views, with its slice and scan shift checks, and the last netlist of each level is proved equal to the RTL.
 
-Open: the top's fill, final database and GDS, the skew through the hierarchy (140.4 ps against 120), whole sign-off runs that pass at both levels, coverage and RTL freeze, and the own checks of insertion and skew through the hierarchy, flat timing, SLVT share, idle power and the four-state reset check. `signoff/pending` lists every known miss with its reason.
+Open: the top's fill, final database and GDS, the skew through the hierarchy (140.4 to 153.3 ps against 120), layouts that differ between build folders, whole sign-off runs that pass at both levels, coverage and RTL freeze, and the own checks of insertion and skew through the hierarchy, flat timing, SLVT share, idle power and the four-state reset check. `signoff/pending` lists every known miss with its reason.
 
 ## Using the repository
 
