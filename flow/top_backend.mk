@@ -36,7 +36,7 @@ TOP_BACKEND_SETTINGS = clock=$(TOP_CLOCK_BUFFERS),$(TOP_CLOCK_MAX_SKEW),$(TOP_CL
 # which each stage's stamp reads as an input.
 TOP_BACKEND_SETTINGS_FILE := $(TOP_STAMPS)/backend_settings
 TOP_BACKEND_INPUTS = $(TOP_FLOW)/load_corners.tcl $(TILE_VIEW_FAST) $(TOP_BACKEND_SETTINGS_FILE)
-TOP_BACKEND_STAMPS = $(addprefix $(TOP_STAMPS)/,4_1_cts 4_2_repair 5_1_grt 5_2_route 6_1_fill 6_2_final)
+TOP_BACKEND_STAMPS = $(addprefix $(TOP_STAMPS)/,4_1_cts 4_2_repair 5_1_grt 5_2_route 6_1_fill 6_2_final 6_3_report)
 $(TOP_BACKEND_STAMPS): $(TOP_BACKEND_SETTINGS_FILE) $(TILE_VIEW_FAST)
 
 $(TOP_BACKEND_SETTINGS_FILE): FORCE
@@ -48,7 +48,7 @@ $(TOP_BACKEND_SETTINGS_FILE): FORCE
 
 top-cts: $(TOP_DIR)/4_2_repair.odb
 top-route: $(TOP_DIR)/5_2_route.odb
-top-final: $(TOP_DIR)/6_final.odb
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_REPORTS)/final.rpt
 
 $(eval $(call top_layout_step,4_1_cts,cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_DIR)/4_1_cts.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,4_2_repair,cts_repair.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_DIR)/4_2_repair.odb,$(TOP_BACKEND_INPUTS)))
@@ -56,3 +56,32 @@ $(eval $(call top_layout_step,5_1_grt,global_route.tcl,$(TOP_DIR)/4_2_repair.odb
 $(eval $(call top_layout_step,5_2_route,detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_DIR)/5_2_route.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,6_1_fill,fill.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/6_1_fill.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,6_2_final,final.tcl,$(TOP_DIR)/6_1_fill.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,6_3_report,final_report.tcl,$(TOP_DIR)/6_final.odb,$(TOP_REPORTS)/final.rpt,$(TOP_BACKEND_INPUTS)))
+
+# Stream the top with the routed tile and the kit's cell layouts, in KLayout
+TOP_GDS_FILES = $(TILE_GDS_FILES) $(TILE_DIR)/6_final.gds
+TOP_GDS_EMPTY_CELLS = fakeram7_.*
+
+$(TOP_STAMPS)/6_gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds FORCE
+	$(call content_stamp,$(TOP_DIR)/6_final.def $(TOP_FLOW)/stream.py $(TOP_GDS_FILES),$(TOOL_VERSIONS) empty=$(TOP_GDS_EMPTY_CELLS))
+
+$(TOP_DIR)/6_final.gds: export STAGE_IN = $(TOP_DIR)/6_final.def
+$(TOP_DIR)/6_final.gds: export STAGE_OUT = $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: export GDS_FILES = $(TOP_GDS_FILES)
+$(TOP_DIR)/6_final.gds: export GDS_EMPTY_CELLS = $(TOP_GDS_EMPTY_CELLS)
+$(TOP_DIR)/6_final.gds: export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/6_gds
+	$(call timed_run,$(TOP_LOGS)/6_gds.log,$(KLAYOUT) -zz -r $(TOP_FLOW)/stream.py)
+
+# picture of the routed top
+.PHONY: top-route-picture
+top-route-picture: $(ROOT)/runs/ktc_top_route.png
+
+$(TOP_STAMPS)/route_picture: $(TOP_DIR)/6_final.def FORCE
+	$(call content_stamp,$(TOP_DIR)/6_final.def $(TOP_FLOW)/route_picture.tcl,$(TOOL_VERSIONS))
+
+$(ROOT)/runs/ktc_top_route.png: export STAGE_IN = $(TOP_DIR)/6_final.def
+$(ROOT)/runs/ktc_top_route.png: export STAGE_OUT = $(ROOT)/runs/ktc_top_route.png
+$(ROOT)/runs/ktc_top_route.png: export PICTURE_RESOLUTION = 0.6
+$(ROOT)/runs/ktc_top_route.png: $(TOP_STAMPS)/route_picture
+	$(call timed_run,$(TOP_LOGS)/route_picture.log,$(VIEW) $(TOP_FLOW)/route_picture.tcl)
