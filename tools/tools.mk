@@ -22,3 +22,4 @@ include tools/eqcheck.mk
 
 # scan shift simulation of a netlist, in poppy
 SCAN_SHIFT = $(ROOT)/tools/scan_shift.sh
+include tools/reset_check.mk
