@@ -6,6 +6,7 @@ TOP_LOGS := $(TOP_DIR)/logs
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_FLOW := $(ROOT)/flow/top
+TOP_SCAN_CHAINS := $(TOP_DIR)/scan_chains.tsv
 
 # the top's hierarchy; the tile's own files are read only for its ports
 TOP_RTL := $(shell python3 $(ROOT)/flow/rtl_files.py $(ROOT)/rtl $(TOP_NAME) 2>/dev/null)
@@ -28,6 +29,8 @@ TOP_MACRO_LIBS = $(SRAM_LIB) $(TILE_VIEW_SLOW)
 
 # The reset synchronizers need the kit's only flop with an asynchronous clear.
 TOP_DONT_USE_CELLS := $(filter-out DFFASRHQNx1_*,$(DONT_USE_CELLS))
+# Free the scan flops for the layout steps, so that repair can size them after the swap.
+TOP_LAYOUT_DONT_USE_CELLS := $(filter-out SDF*,$(TOP_DONT_USE_CELLS))
 
 # floorplan, in um
 TOP_TILE_CHANNEL ?= 12
@@ -45,27 +48,31 @@ TOP_MACRO_HALO ?= 1
 TOP_BUMP_PITCH ?= 40
 TOP_BUMP_STRAP ?= 6
 
-# placement
+# placement, and the top's own scan chains with the registers kept off them
 TOP_PLACE_DENSITY ?= 0.55
+TOP_SCAN_CHAINS_COUNT ?= 4
+TOP_SCAN_KEEP ?= u_core_reset_sync.* u_axil_reset_sync.*
 
 export TOP_NAME TOP_REPORTS SRAM_MASTER TILE_MASTER TOP_MACRO_LEFS TOP_MACRO_LIBS
 export TOP_TILE_CHANNEL TOP_FEEDER_CHANNEL TOP_B_PAIR_GAP TOP_ROUTING_BAND TOP_A_GAP TOP_EAST_STRIP
 export TOP_SOUTH_STRIP TOP_WRITEBACK_GAP TOP_CORE_MARGIN TOP_MACRO_HALO TOP_BUMP_PITCH TOP_BUMP_STRAP TOP_PLACE_DENSITY
+export TOP_SCAN_CHAINS TOP_SCAN_CHAINS_COUNT TOP_SCAN_KEEP
 
 TOP_SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) vt=$(VT_LIST) dont_use=$(TOP_DONT_USE_CELLS) \
   clock_gate=$(CLOCK_GATE_CELL)
 TOP_SETTINGS = $(TOP_SYNTH_SETTINGS) channel=$(TOP_TILE_CHANNEL) feeder=$(TOP_FEEDER_CHANNEL) \
   b_gap=$(TOP_B_PAIR_GAP) band=$(TOP_ROUTING_BAND) a_gap=$(TOP_A_GAP) east=$(TOP_EAST_STRIP) \
   south=$(TOP_SOUTH_STRIP) writeback=$(TOP_WRITEBACK_GAP) margin=$(TOP_CORE_MARGIN) \
-  halo=$(TOP_MACRO_HALO) bumps=$(TOP_BUMP_PITCH),$(TOP_BUMP_STRAP) density=$(TOP_PLACE_DENSITY)
+  halo=$(TOP_MACRO_HALO) bumps=$(TOP_BUMP_PITCH),$(TOP_BUMP_STRAP) density=$(TOP_PLACE_DENSITY) \
+  chains=$(TOP_SCAN_CHAINS_COUNT) keep=$(TOP_SCAN_KEEP) layout_dont_use=$(TOP_LAYOUT_DONT_USE_CELLS)
 TOP_LAYOUT_INPUTS = $(TOP_FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl $(TOP_FLOW)/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
-.PHONY: top top-views top-synth top-floorplan top-place top-picture top-early top-clean
+.PHONY: top top-views top-synth top-floorplan top-place top-picture top-early top-scan-check top-clean
 
 top: top-place top-picture
 top-views: $(TILE_VIEW_LEF) $(TILE_VIEW_SLOW) $(TILE_VIEW_FAST) $(TILE_VIEW_TYPICAL)
 top-synth: $(TOP_DIR)/1_synth.v
-top-floorplan: $(TOP_DIR)/2_3_pdn.odb
+top-floorplan: $(TOP_DIR)/2_4_pdn.odb
 top-place: $(TOP_DIR)/3_3_place.odb $(TOP_REPORTS)/place.rpt
 top-picture: $(ROOT)/runs/ktc_top_place.png
 top-clean:
@@ -125,16 +132,18 @@ $(4): export STAGE_IN = $(3)
 $(4): export STAGE_OUT = $(firstword $(4))
 $(4): export FLOW_DIR = $(TOP_FLOW)
 $(4): export TOP_SDC = $(TOP_FUNC_SDC)
-$(4): export DONT_USE_CELLS = $(TOP_DONT_USE_CELLS)
+$(4): export DONT_USE_CELLS = $(TOP_LAYOUT_DONT_USE_CELLS)
 $(4) &: $(TOP_STAMPS)/$(1)
 	$$(call timed_run,$(TOP_LOGS)/$(1).log,$$(PNR) $(TOP_FLOW)/$(2))
 endef
 
 $(eval $(call top_layout_step,2_1_floorplan,floorplan.tcl,$(TOP_DIR)/1_synth.v,$(TOP_DIR)/2_1_floorplan.odb))
 $(eval $(call top_layout_step,2_2_pins,pins.tcl,$(TOP_DIR)/2_1_floorplan.odb,$(TOP_DIR)/2_2_pins.odb))
-$(eval $(call top_layout_step,2_3_pdn,pdn.tcl,$(TOP_DIR)/2_2_pins.odb,$(TOP_DIR)/2_3_pdn.odb))
-$(eval $(call top_layout_step,3_1_global,global_place.tcl,$(TOP_DIR)/2_3_pdn.odb,$(TOP_DIR)/3_1_global.odb))
-$(eval $(call top_layout_step,3_2_resize,resize.tcl,$(TOP_DIR)/3_1_global.odb,$(TOP_DIR)/3_2_resize.odb))
+$(eval $(call top_layout_step,2_3_scan,scan_swap.tcl,$(TOP_DIR)/2_2_pins.odb,$(TOP_DIR)/2_3_scan.odb))
+$(eval $(call top_layout_step,2_4_pdn,pdn.tcl,$(TOP_DIR)/2_3_scan.odb,$(TOP_DIR)/2_4_pdn.odb))
+$(eval $(call top_layout_step,3_1_global,global_place.tcl,$(TOP_DIR)/2_4_pdn.odb,$(TOP_DIR)/3_1_global.odb))
+$(eval $(call top_layout_step,3_1_stitch,scan_stitch.tcl,$(TOP_DIR)/3_1_global.odb,$(TOP_DIR)/3_1_stitch.odb $(TOP_SCAN_CHAINS)))
+$(eval $(call top_layout_step,3_2_resize,resize.tcl,$(TOP_DIR)/3_1_stitch.odb,$(TOP_DIR)/3_2_resize.odb))
 $(eval $(call top_layout_step,3_3_place,detail_place.tcl,$(TOP_DIR)/3_2_resize.odb,$(TOP_DIR)/3_3_place.odb $(TOP_DIR)/3_3_place.def))
 $(eval $(call top_layout_step,3_4_report,place_report.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_REPORTS)/place.rpt))
 
@@ -151,3 +160,11 @@ $(ROOT)/runs/ktc_top_place.png: $(TOP_STAMPS)/picture
 # constraints and taps of the placed top, ahead of the clock tree
 top-early: $(TOP_DIR)/3_3_place.def
 	signoff run signoff/ktc_top.toml --early $(TOP_DIR)/3_3_place.def
+
+# Shift through every chain of the routed top, the tile rows through the tile's
+# netlist. The check must also fail on a chain order that lacks one flop.
+top-scan-check: $(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v $(TILE_SCAN_CHAINS) $(TOP_SCAN_CHAINS)
+	$(TOP_SCAN_SHIFT) $(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v $(TILE_SCAN_CHAINS) $(TOP_SCAN_CHAINS) $(TOP_DIR)/scan_shift
+	awk -F'\t' '!($$1 == 16 && $$2 == 100)' $(TOP_SCAN_CHAINS) > $(TOP_DIR)/scan_chains.short.tsv
+	! $(TOP_SCAN_SHIFT) $(TOP_DIR)/6_final.v $(TILE_DIR)/6_final.v $(TILE_SCAN_CHAINS) $(TOP_DIR)/scan_chains.short.tsv $(TOP_DIR)/scan_shift_short
+	@echo "the scan shift fails on a chain one flop short of the netlist, as it must"
