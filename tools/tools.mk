@@ -22,4 +22,5 @@ include tools/eqcheck.mk
 
 # scan shift simulation of a netlist, in poppy
 SCAN_SHIFT = $(ROOT)/tools/scan_shift.sh
+TOP_SCAN_SHIFT = $(ROOT)/tools/top_scan_shift.sh
 include tools/reset_check.mk
