@@ -48,10 +48,12 @@ set_output_delay {*}$core -min 0 [get_ports axil_phase]
 
 # Scan ports
 #
-# Bound the scan ports to one clk cycle. They carry no data in mission mode, which
-# gives them no port budget, and the shift mode times them against the tester.
-set_max_delay 900.9 -from [get_ports scan_in*]
-set_max_delay 900.9 -to [get_ports scan_out*]
+# Bound the scan ports to one clk cycle of wire and logic. They carry no data in
+# mission mode, which gives them no port budget, and the shift mode times them against
+# the tester. The bound leaves out the clock latency, since the chain ends sit up to a
+# whole tile tree below the top's clock and no outside register shares that clock.
+set_max_delay 900.9 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 900.9 -ignore_clock_latency -to [get_ports scan_out*]
 # Drop their hold checks, since nothing outside samples the chains in mission mode.
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]

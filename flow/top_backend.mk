@@ -15,9 +15,12 @@ TOP_SRAM_LEAD ?= 50
 TOP_SRAM_BUFFER_DELAY ?= 40
 TOP_SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 
-# repair margins in ps, and the routing layers; M8 and M9 carry the power grid
+# Repair margins in ps, and the routing layers; M8 and M9 carry the power grid. The
+# hold margin covers the tile's views, whose hold figures leave out the 5% derate on
+# the tile's own tree and paths: timed flat, the feeders' paths into the tiles missed
+# hold at FF by 13 ps where the views gave +9 ps.
 TOP_SETUP_MARGIN ?= 10
-TOP_HOLD_MARGIN ?= 5
+TOP_HOLD_MARGIN ?= 25
 TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 

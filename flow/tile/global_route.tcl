@@ -8,9 +8,11 @@ global_route -congestion_report_file $::env(TILE_REPORTS)/congestion.rpt -verbos
 estimate_parasitics -global_routing
 puts "on the global routes: [slack_summary]"
 
-# Repair what the routes' wires took, and route the changed nets again
+# Repair what the routes' wires took, and route the changed nets again. The slew
+# margin covers the extraction of the routed wires, which put the scan enable's
+# loads 20 ps over the kit's limit where the global routes had them within it.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN)
 detailed_placement

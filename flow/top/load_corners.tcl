@@ -27,9 +27,13 @@ file mkdir $reports
 proc slack_summary {} {
     set text ""
     foreach {corner kind label} {ss max "setup SS" ss min "hold SS" ff min "hold FF"} {
+        # the worst of every path group, the port and scan bounds among them
         with_output_to_variable report { report_checks -scenes $corner -path_delay $kind -format slack_only -digits 1 }
-        set slack none
-        regexp {(-?[\d.]+)\s*$} $report -> slack
+        set slacks {}
+        foreach line [split $report \n] {
+            if {[regexp {\s(-?\d+\.\d+)\s*$} $line -> value]} { lappend slacks $value }
+        }
+        set slack [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
         append text "$label $slack ps, "
     }
     with_output_to_variable tns { report_tns -digits 1 }
