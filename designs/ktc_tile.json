@@ -60,7 +60,10 @@
       "+test=directed",
       "+test=resets +seed=1",
       "+test=protocol +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=inject_passes +seed=1",
+      "+test=load_buffer +seed=1",
+      "+test=infinities +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -136,6 +136,7 @@ module ktc_tb;
   // run settings
   string test = "workload";
   int    seed = 1;
+  int    idle_cycles = 0;
   real   period = 0.9009;
   real   skew;
 
@@ -607,10 +608,14 @@ module ktc_tb;
   endtask
 
   task automatic bring_up();
+    // Hold the assertions off until the first reset has reached every register. From a two-state
+    // start the retimed resets keep their start value at the first clock edge.
+    $assertoff(0, dut);
     #(skew);
     rst_n = 0;
     axil_rst_n = 0;
     step(20);
+    $asserton(0, dut);
     rst_n = 1;
     axil_rst_n = 1;
     axil_align();
@@ -1304,6 +1309,285 @@ module ktc_tb;
     resets_both(w, normal[1], normal[0]);
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // injection changed between passes
+
+  localparam logic [5:0] CORRECTED = 6'h04;
+  localparam logic [5:0] UNCORRECTABLE = 6'h08;
+  localparam logic [1:0] KIND_RESULT = 2'd1;
+  localparam logic [1:0] KIND_A_WORD = 2'd2;
+
+  function automatic logic [31:0] inject_value(logic [15:0] tiles, logic [1:0] kind, logic [7:0] position,
+                                               bit once = 0);
+    return {5'b0, once, position, kind, tiles};
+  endfunction
+
+  // Clear the fault registers after a product and check that they read 0
+  task automatic clear_faults(input string what);
+    reg_write(IRQ_STATUS, '1);
+    reg_write(FAULT_TILES, '1);
+    reg_write(LINK_TILES, '1);
+    reg_write(FAULT_COUNTS, 0);
+    reg_write(INJECT, 0);
+    foreach (REGISTERS[i]) begin
+      if (REGISTERS[i] inside {IRQ_STATUS, FAULT_TILES, LINK_TILES, FAULT_COUNTS, INJECT})
+        reg_expect(REGISTERS[i], 0, {what, ", fault registers cleared"});
+    end
+  endtask
+
+  // A result flip in tile (3,1) makes half 0 of a safe product mismatch. A single injection written
+  // during that pass then acts on the first quarter of the rerun only, and the vote of that quarter
+  // must decide the outcome of the half.
+  task automatic inject_rerun_first(input int c, input int p, input logic [15:0] tiles,
+                                    input logic [15:0] nan_tiles, input logic [31:0] counts,
+                                    input logic [5:0] cause, input logic [15:0] odd, input bit faulty);
+    int h = core_products % 2;
+    int number = core_products;
+    logic [31:0] twin = inject_value(16'h2000, KIND_RESULT, 8'd11);
+    logic [31:0] once = inject_value(tiles, KIND_RESULT, 8'd27, 1);
+    string what = $sformatf("rerun with tiles %04h flipped in its first quarter", tiles);
+
+    reg_write(CTRL, field(c, p, 0));
+    reg_write(INJECT, twin);
+    send_product(c, p, nan_tiles);
+    wait_half_state(h, 2'd3, what);
+    reg_write(INJECT, once);
+    wait_drained(monitor.products_done + 1, what);
+    step(16);
+
+    reg_expect(FAULT_COUNTS, counts, {what, ", FAULT_COUNTS"});
+    reg_expect(IRQ_STATUS, DONE | cause, {what, ", IRQ_STATUS"});
+    reg_expect(FAULT_TILES, odd, {what, ", FAULT_TILES"});
+    reg_expect(LINK_TILES, 0, {what, ", LINK_TILES"});
+    reg_expect(LAST_PRODUCT, {13'b0, faulty, 2'b11, 16'(number)}, {what, ", LAST_PRODUCT"});
+    reg_expect(INJECT, once & 32'h07FC_FFFF, {what, ", INJECT after its single use"});
+    clear_faults(what);
+    $display("[%0d] %s checked: FAULT_COUNTS %08h FAULT_TILES %04h", edge_count, what, counts, odd);
+  endtask
+
+  // A-word flips at one bit in at most one tile of each row, so that every tile east of a flipping
+  // tile reports the link fault and writes its outputs as NaN
+  task automatic inject_a_word(input int c, input int p, input logic [15:0] tiles, input logic [7:0] position);
+    int number = core_products;
+    logic [15:0] east = 0;
+    logic [31:0] inject = inject_value(tiles, KIND_A_WORD, position);
+    string what = $sformatf("A word bit %0d flipped in tiles %04h", position, tiles);
+    for (int r = 0; r < 4; r++) begin
+      if ($countones(tiles[4 * r +: 4]) > 1) fail($sformatf("%s: more than one tile in row %0d", what, r));
+      for (int column = 0; column < 4; column++) begin
+        if (tiles[4 * r + column]) for (int e = column + 1; e < 4; e++) east[4 * r + e] = 1;
+      end
+    end
+    reg_write(CTRL, field(c, p, 0));
+    reg_write(INJECT, inject);
+    send_product(c, p, east);
+    wait_drained(monitor.products_done + 1, what);
+    step(16);
+    reg_expect(LINK_TILES, east, {what, ", LINK_TILES"});
+    reg_expect(FAULT_TILES, 0, {what, ", FAULT_TILES"});
+    reg_expect(FAULT_COUNTS, 0, {what, ", FAULT_COUNTS"});
+    reg_expect(IRQ_STATUS, DONE | LINK, {what, ", IRQ_STATUS"});
+    reg_expect(LAST_PRODUCT, {13'b0, 3'b100, 16'(number)}, {what, ", LAST_PRODUCT"});
+    reg_expect(INJECT, inject, {what, ", INJECT"});
+    clear_faults(what);
+    $display("[%0d] %s checked: LINK_TILES %04h", edge_count, what, east);
+  endtask
+
+  task automatic run_inject_passes();
+    int w;
+    int safe [$];
+    int normal [$];
+    read_case("workload", w);
+    if (w < 0) return;
+    for (int p = 0; p < case_products[w]; p++) begin
+      if (is_clean(w, p) && field(w, p, 0) == 32'h4) safe.push_back(p);
+      if (is_clean(w, p) && field(w, p, 0) == 32'h0) normal.push_back(p);
+    end
+    if (safe.size() < 2 || normal.size() < 2) begin
+      fail("workload lacks two clean safe and two clean normal products");
+      return;
+    end
+    watchdog_edges = 120000;
+    loader.junk = 1;
+    monitor.ready_percent = 80;
+
+    // both tiles of a row pair flipped: no majority in the first quarter only
+    inject_rerun_first(w, safe[0], 16'h5000, 16'h1000, 32'h0100_0001, UNCORRECTABLE, 16'h0000, 1);
+
+    // one tile flipped: it is odd in the first quarter only
+    inject_rerun_first(w, safe[1], 16'h1000, 16'h0000, 32'h0001_0001, CORRECTED, 16'h1000, 0);
+
+    // lane 15 of column 2, then lane 5 of the diagonal
+    inject_a_word(w, normal[0], 16'h4444, 8'd253);
+    inject_a_word(w, normal[1], 16'h8421, 8'd83);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // load port buffer
+
+  // Fill both halves with products p and q, so that the half that the loader fills next is busy
+  task automatic buffer_block(input int c, input int p, input int q, input string what);
+    int h = core_products % 2;
+    logic [31:0] data;
+    send_product(c, p);
+    send_product(c, q);
+    wait_loaded();
+    wait_half_state(1 - h, 2'd2, what);
+    reg_read(STATUS, data);
+    if (data[8*h +: 2] !== 2'd3 || data[16] !== 1'(h))
+      fail($sformatf("%s: STATUS %s, half %0d should compute and be next", what, hex(data), h));
+  endtask
+
+  // ld_last on a word that the port buffer holds while both halves are busy. With ld_last on the
+  // second word held, the half is discarded as soon as the loader takes it. With ld_last on the first,
+  // the second is word 0 of the same half and the product after it loads.
+  task automatic load_buffer(input int c, input int p, input int q, input int r);
+    int h;
+    int start;
+    logic [31:0] data;
+    string what;
+
+    reg_write(CTRL, 0);
+    reg_write(IRQ_STATUS, '1);
+    loader.gap_percent = 0;
+    what = "ld_last on the second buffered word";
+    buffer_block(c, p, q, what);
+    h = core_products % 2;
+    loader.send(load_base(c, r), 2, 1);
+    step(2);
+    if (s_ld_ready !== 1'b0) fail($sformatf("%s: ld_ready high with two words buffered", what));
+    reg_read(STATUS, data);
+    if (data[8*h +: 2] !== 2'd3) fail($sformatf("%s: STATUS %s, half %0d should still compute", what, hex(data), h));
+    reg_expect(IRQ_STATUS, 0, {what, ", before the half is released"});
+
+    // the buffered words reach the loader once half h is released
+    start = edge_count;
+    while (monitor.products_done < core_products - 1 && edge_count - start < 20000) step();
+    step(16);
+    reg_expect(IRQ_STATUS, DONE | LOAD_ERROR, {what, ", IRQ_STATUS"});
+    reg_read(STATUS, data);
+    if (data[8*h +: 2] !== 2'd0 || data[16] !== 1'(h))
+      fail($sformatf("%s: STATUS %s, half %0d should be empty and next", what, hex(data), h));
+    reg_write(IRQ_STATUS, '1);
+    send_product(c, r);
+    $display("[%0d] %s checked", edge_count, what);
+
+    what = "ld_last on the first buffered word";
+    wait_loaded();
+    wait_half_state(1 - h, 2'd3, what);
+    wait_half_state(h, 2'd2, what);
+    loader.send(load_base(c, q), 1, 0);
+    fork
+      send_product(c, q);
+      begin
+        step(4);
+        if (s_ld_ready !== 1'b0) fail($sformatf("%s: ld_ready high with two words buffered", what));
+        reg_expect(IRQ_STATUS, 0, {what, ", before the half is released"});
+      end
+    join
+    wait_drained(monitor.products_done + monitor.pending(), what);
+    step(16);
+    reg_expect(IRQ_STATUS, DONE | LOAD_ERROR, {what, ", IRQ_STATUS"});
+    reg_expect(STATUS, (core_products % 2) << 16, {what, ", STATUS when idle"}, STATUS_STATES);
+    reg_expect(PRODUCTS, monitor.products_done - products_base, {what, ", PRODUCTS"});
+    reg_write(IRQ_STATUS, '1);
+    $display("[%0d] %s checked", edge_count, what);
+  endtask
+
+  task automatic run_load_buffer();
+    int w;
+    int normal [$];
+    read_case("workload", w);
+    if (w < 0) return;
+    for (int p = 0; p < case_products[w]; p++) if (is_clean(w, p) && field(w, p, 0) == 32'h0) normal.push_back(p);
+    if (normal.size() < 3) begin
+      fail("workload lacks three clean normal products");
+      return;
+    end
+    watchdog_edges = 80000;
+    load_buffer(w, normal[0], normal[1], normal[2]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // FP8 infinities placed into a finite product
+
+  localparam logic [31:0] FP32_POS_INF = 32'h7F80_0000;
+  localparam logic [31:0] FP32_NEG_INF = 32'hFF80_0000;
+  localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
+
+  // Output of a row whose only special product is an E5M2 infinity of the given sign times B value b
+  function automatic logic [31:0] e5m2_infinity_output(logic sign, logic [7:0] b);
+    if (b[6:2] == 5'd0 || (b[6:2] == 5'h1F && b[1:0] != 2'd0)) return FP32_NAN;
+    return (sign ^ b[7]) ? FP32_NEG_INF : FP32_POS_INF;
+  endfunction
+
+  // Copy clean E5M2 product p of case c, put one infinity into an A word of each of the rows given,
+  // and run it with the expected outputs of those rows worked out from the B words
+  task automatic e5m2_infinities(input int c, input int p, input int rows [$], input int chunks [$],
+                                 input int values [$], input logic [7:0] codes [$]);
+    int load_at = load_fill;
+    int result_at = result_fill;
+    int number = core_products;
+    string what = $sformatf("case %s product %0d with E5M2 infinities", case_names[c], p);
+
+    if (load_at + LOAD_WORDS > $size(loader.image) || result_at + RESULT_WORDS > $size(monitor.image)) begin
+      fail({what, ": no room in the load or result image"});
+      return;
+    end
+    for (int n = 0; n < LOAD_WORDS; n++) loader.image[load_at + n] = loader.image[load_base(c, p) + n];
+    for (int n = 0; n < RESULT_WORDS; n++)
+      monitor.image[result_at + n] = monitor.image[case_result_base[c] + p * RESULT_WORDS + n];
+    load_fill += LOAD_WORDS;
+    result_fill += RESULT_WORDS;
+
+    foreach (rows[n]) begin
+      int g = rows[n];
+      int k = chunks[n];
+      int v = values[n];
+      int r = g / 16;
+      int i = g % 16;
+      loader.image[load_at + 16 * g + k][8 * v +: 8] = codes[n];
+      for (int j = 0; j < 64; j++) begin
+        logic [7:0] b = loader.image[load_at + 1024 + 16 * j + k][8 * v +: 8];
+        int w = 128 * (j / 16) + 8 * i + (j % 16) / 2;
+        int e = 2 * r + j % 2;
+        if (monitor.image[result_at + w][32 * e + 23 +: 8] == 8'hFF)
+          fail($sformatf("%s: output (%0d,%0d) is not finite in the base product", what, g, j));
+        monitor.image[result_at + w][32 * e +: 32] = e5m2_infinity_output(codes[n][7], b);
+      end
+    end
+
+    reg_write(CTRL, 32'h2);
+    monitor.expect_product({case_names[c], " with infinities"}, p, result_at);
+    core_products++;
+    wait_loaded();
+    loader.send(load_at, LOAD_WORDS, LOAD_WORDS - 1);
+    wait_drained(monitor.products_done + 1, what);
+    step(16);
+    reg_expect(IRQ_STATUS, DONE, {what, ", IRQ_STATUS"});
+    reg_expect(LAST_PRODUCT, 32'(number), {what, ", LAST_PRODUCT"});
+    reg_write(IRQ_STATUS, '1);
+    $display("[%0d] %s checked", edge_count, what);
+  endtask
+
+  task automatic run_infinities();
+    int d;
+    int p = -1;
+    read_case("directed", d);
+    if (d < 0) return;
+    p = find_product(d, 32'h2);
+    if (p < 0) begin
+      fail("directed has no clean E5M2 product");
+      return;
+    end
+    watchdog_edges = 40000;
+    loader.gap_percent = 5;
+    loader.junk = 1;
+    monitor.ready_percent = 90;
+
+    // both values of lane 0 and the low value of lane 15, in tile rows 0 and 1
+    e5m2_infinities(d, p, '{0, 1, 2, 17}, '{0, 5, 9, 12}, '{1, 1, 0, 30}, '{8'h7C, 8'hFC, 8'hFC, 8'h7C});
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // main
@@ -1312,6 +1596,7 @@ module ktc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($urandom(seed));
     skew = period / 8;
     master.skew = skew;
@@ -1328,12 +1613,20 @@ module ktc_tb;
     join_none
 
     bring_up();
+    // stay idle with the clock running, for the power check
+    if (idle_cycles > 0) begin
+      $display("[%0d] idle for %0d clk cycles", edge_count, idle_cycles);
+      step(idle_cycles);
+    end
     case (test)
       "workload": run_workload();
       "formats", "faults_permanent", "faults_mixed", "directed": run_alone(test);
       "registers": run_registers();
       "protocol": run_protocol();
       "resets": run_resets();
+      "inject_passes": run_inject_passes();
+      "load_buffer": run_load_buffer();
+      "infinities": run_infinities();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(32);
