@@ -19,6 +19,9 @@ runs=(
   "+test=resets +seed=1"
   "+test=protocol +seed=1"
   "+test=registers +seed=1"
+  "+test=inject_passes +seed=1"
+  "+test=load_buffer +seed=1"
+  "+test=infinities +seed=1"
 )
 
 simulator=verilator
