@@ -80,12 +80,12 @@ $(TILE_STAMPS)/1_synth: FORCE
 	$(if $(TILE_RTL),,$(error no RTL found for $(TILE_TOP) in rtl/))
 	$(call content_stamp,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(SIGNOFF_DIR)/sdc.tcl,$(TILE_SETTINGS))
 
-$(TILE_DIR)/1_synth.v: export SYNTH_TOP = $(TILE_TOP)
-$(TILE_DIR)/1_synth.v: export SYNTH_FILES = $(TILE_RTL)
-$(TILE_DIR)/1_synth.v: export SYNTH_SDC = $(TILE_SDC)
-$(TILE_DIR)/1_synth.v: export SYNTH_LIBS = $(SS_LIBS)
-$(TILE_DIR)/1_synth.v: export SYNTH_NETLIST = $(TILE_DIR)/1_synth.v
-$(TILE_DIR)/1_synth.v: export SYNTH_REPORTS = $(TILE_REPORTS)/synth
+$(TILE_DIR)/1_synth.v: private export SYNTH_TOP = $(TILE_TOP)
+$(TILE_DIR)/1_synth.v: private export SYNTH_FILES = $(TILE_RTL)
+$(TILE_DIR)/1_synth.v: private export SYNTH_SDC = $(TILE_SDC)
+$(TILE_DIR)/1_synth.v: private export SYNTH_LIBS = $(SS_LIBS)
+$(TILE_DIR)/1_synth.v: private export SYNTH_NETLIST = $(TILE_DIR)/1_synth.v
+$(TILE_DIR)/1_synth.v: private export SYNTH_REPORTS = $(TILE_REPORTS)/synth
 $(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/1_synth
 	$(call timed_run,$(TILE_LOGS)/1_synth.log,$(SYNTH))
 
@@ -95,9 +95,9 @@ define tile_layout_step
 $(TILE_STAMPS)/$(1): $(3) FORCE
 	$$(call content_stamp,$(3) $(TILE_FLOW)/$(2) $(TILE_LAYOUT_INPUTS) $(5),$$(TILE_SETTINGS))
 
-$(4): export STAGE_IN = $(3)
-$(4): export STAGE_OUT = $(firstword $(4))
-$(4): export FLOW_DIR = $(TILE_FLOW)
+$(4): private export STAGE_IN = $(3)
+$(4): private export STAGE_OUT = $(firstword $(4))
+$(4): private export FLOW_DIR = $(TILE_FLOW)
 $(4) &: $(TILE_STAMPS)/$(1)
 	$$(call timed_run,$(TILE_LOGS)/$(1).log,$$(PNR) $(TILE_FLOW)/$(2))
 endef
@@ -119,7 +119,7 @@ $(eval $(call tile_layout_step,6_1_fill,fill.tcl,$(TILE_DIR)/5_2_route.odb,$(TIL
 $(eval $(call tile_layout_step,6_2_final,final.tcl,$(TILE_DIR)/6_1_fill.odb,$(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v))
 $(eval $(call tile_layout_step,6_3_report,final_report.tcl,$(TILE_DIR)/6_final.odb,$(TILE_REPORTS)/final.rpt))
 $(eval $(call tile_layout_step,6_4_shift_report,final_report.tcl,$(TILE_DIR)/6_final.odb,$(TILE_REPORTS)/final_shift.rpt,$(TILE_SHIFT_SDC)))
-$(TILE_REPORTS)/final_shift.rpt: export TILE_SDC = $(TILE_SHIFT_SDC)
+$(TILE_REPORTS)/final_shift.rpt: private export TILE_SDC = $(TILE_SHIFT_SDC)
 
 # Stream the layout with the kit's cell layouts, in KLayout
 TILE_GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -128,10 +128,10 @@ KLAYOUT ?= klayout
 $(TILE_STAMPS)/6_gds: $(TILE_DIR)/6_final.def FORCE
 	$(call content_stamp,$(TILE_DIR)/6_final.def $(TILE_FLOW)/stream.py $(TILE_GDS_FILES),$(TOOL_VERSIONS))
 
-$(TILE_DIR)/6_final.gds: export STAGE_IN = $(TILE_DIR)/6_final.def
-$(TILE_DIR)/6_final.gds: export STAGE_OUT = $(TILE_DIR)/6_final.gds
-$(TILE_DIR)/6_final.gds: export GDS_FILES = $(TILE_GDS_FILES)
-$(TILE_DIR)/6_final.gds: export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(TILE_DIR)/6_final.gds: private export STAGE_IN = $(TILE_DIR)/6_final.def
+$(TILE_DIR)/6_final.gds: private export STAGE_OUT = $(TILE_DIR)/6_final.gds
+$(TILE_DIR)/6_final.gds: private export GDS_FILES = $(TILE_GDS_FILES)
+$(TILE_DIR)/6_final.gds: private export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/6_gds
 	$(call timed_run,$(TILE_LOGS)/6_gds.log,$(KLAYOUT) -zz -r $(TILE_FLOW)/stream.py)
 
@@ -143,22 +143,22 @@ $(TILE_VIEW_SDC): $(TILE_SDC)
 $(TILE_STAMPS)/views: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) FORCE
 	$(call content_stamp,$(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) $(TILE_FLOW)/views.tcl $(SIGNOFF_DIR)/sdc.tcl,$(TOOL_VERSIONS))
 
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export STAGE_IN = $(TILE_DIR)/6_final.odb
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export STAGE_OUT = $(TILE_LIB_SLOW)
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export VIEW_CORNER = slow
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export VIEW_LIBS = $(SS_LIBS)
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export VIEW_SDC = $(TILE_VIEW_SDC)
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export VIEW_LEF = $(TILE_ABSTRACT)
-$(TILE_ABSTRACT) $(TILE_LIB_SLOW): export FLOW_DIR = $(TILE_FLOW)
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export STAGE_IN = $(TILE_DIR)/6_final.odb
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export STAGE_OUT = $(TILE_LIB_SLOW)
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export VIEW_CORNER = slow
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export VIEW_LIBS = $(SS_LIBS)
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export VIEW_SDC = $(TILE_VIEW_SDC)
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export VIEW_LEF = $(TILE_ABSTRACT)
+$(TILE_ABSTRACT) $(TILE_LIB_SLOW): private export FLOW_DIR = $(TILE_FLOW)
 $(TILE_ABSTRACT) $(TILE_LIB_SLOW) &: $(TILE_STAMPS)/views
 	$(call timed_run,$(TILE_LOGS)/views_slow.log,$(PNR) $(TILE_FLOW)/views.tcl)
 
-$(TILE_LIB_FAST): export STAGE_IN = $(TILE_DIR)/6_final.odb
-$(TILE_LIB_FAST): export STAGE_OUT = $(TILE_LIB_FAST)
-$(TILE_LIB_FAST): export VIEW_CORNER = fast
-$(TILE_LIB_FAST): export VIEW_LIBS = $(FF_LIBS)
-$(TILE_LIB_FAST): export VIEW_SDC = $(TILE_VIEW_SDC)
-$(TILE_LIB_FAST): export FLOW_DIR = $(TILE_FLOW)
+$(TILE_LIB_FAST): private export STAGE_IN = $(TILE_DIR)/6_final.odb
+$(TILE_LIB_FAST): private export STAGE_OUT = $(TILE_LIB_FAST)
+$(TILE_LIB_FAST): private export VIEW_CORNER = fast
+$(TILE_LIB_FAST): private export VIEW_LIBS = $(FF_LIBS)
+$(TILE_LIB_FAST): private export VIEW_SDC = $(TILE_VIEW_SDC)
+$(TILE_LIB_FAST): private export FLOW_DIR = $(TILE_FLOW)
 $(TILE_LIB_FAST): $(TILE_STAMPS)/views
 	$(call timed_run,$(TILE_LOGS)/views_fast.log,$(PNR) $(TILE_FLOW)/views.tcl)
 
@@ -183,9 +183,9 @@ TILE_PICTURE_RESOLUTION ?= 0.18
 $(TILE_STAMPS)/picture: $(TILE_DIR)/3_4_place.def FORCE
 	$(call content_stamp,$(TILE_DIR)/3_4_place.def $(TILE_FLOW)/picture.tcl,$(TOOL_VERSIONS) resolution=$(TILE_PICTURE_RESOLUTION))
 
-$(ROOT)/runs/ktc_tile_place.png: export STAGE_IN = $(TILE_DIR)/3_4_place.def
-$(ROOT)/runs/ktc_tile_place.png: export STAGE_OUT = $(ROOT)/runs/ktc_tile_place.png
-$(ROOT)/runs/ktc_tile_place.png: export PICTURE_RESOLUTION = $(TILE_PICTURE_RESOLUTION)
+$(ROOT)/runs/ktc_tile_place.png: private export STAGE_IN = $(TILE_DIR)/3_4_place.def
+$(ROOT)/runs/ktc_tile_place.png: private export STAGE_OUT = $(ROOT)/runs/ktc_tile_place.png
+$(ROOT)/runs/ktc_tile_place.png: private export PICTURE_RESOLUTION = $(TILE_PICTURE_RESOLUTION)
 $(ROOT)/runs/ktc_tile_place.png: $(TILE_STAMPS)/picture
 	$(call timed_run,$(TILE_LOGS)/picture.log,$(VIEW) $(TILE_FLOW)/picture.tcl)
 
@@ -195,18 +195,18 @@ TILE_ROUTE_PICTURE_RESOLUTION ?= 0.25
 $(TILE_STAMPS)/route_picture: $(TILE_DIR)/6_final.def FORCE
 	$(call content_stamp,$(TILE_DIR)/6_final.def $(TILE_FLOW)/route_picture.tcl,$(TOOL_VERSIONS) resolution=$(TILE_ROUTE_PICTURE_RESOLUTION))
 
-$(ROOT)/runs/ktc_tile_route.png: export STAGE_IN = $(TILE_DIR)/6_final.def
-$(ROOT)/runs/ktc_tile_route.png: export STAGE_OUT = $(ROOT)/runs/ktc_tile_route.png
-$(ROOT)/runs/ktc_tile_route.png: export PICTURE_RESOLUTION = $(TILE_ROUTE_PICTURE_RESOLUTION)
+$(ROOT)/runs/ktc_tile_route.png: private export STAGE_IN = $(TILE_DIR)/6_final.def
+$(ROOT)/runs/ktc_tile_route.png: private export STAGE_OUT = $(ROOT)/runs/ktc_tile_route.png
+$(ROOT)/runs/ktc_tile_route.png: private export PICTURE_RESOLUTION = $(TILE_ROUTE_PICTURE_RESOLUTION)
 $(ROOT)/runs/ktc_tile_route.png: $(TILE_STAMPS)/route_picture
 	$(call timed_run,$(TILE_LOGS)/route_picture.log,$(VIEW) $(TILE_FLOW)/route_picture.tcl)
 
 # Run a script of your own on a step's database, as in: make tile-script SCRIPT=paths.tcl STEP=3_4_place
 STEP ?= 3_4_place
 .PHONY: tile-script
-tile-script: export STAGE_IN = $(TILE_DIR)/$(STEP).odb
-tile-script: export STAGE_OUT = $(TILE_DIR)/scratch.odb
-tile-script: export FLOW_DIR = $(TILE_FLOW)
+tile-script: private export STAGE_IN = $(TILE_DIR)/$(STEP).odb
+tile-script: private export STAGE_OUT = $(TILE_DIR)/scratch.odb
+tile-script: private export FLOW_DIR = $(TILE_FLOW)
 tile-script:
 	$(if $(SCRIPT),,$(error name the script with SCRIPT=))
 	$(PNR) $(abspath $(SCRIPT))

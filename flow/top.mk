@@ -52,11 +52,12 @@ TOP_BUMP_STRAP ?= 6
 TOP_PLACE_DENSITY ?= 0.55
 TOP_SCAN_CHAINS_COUNT ?= 4
 TOP_SCAN_KEEP ?= u_core_reset_sync.* u_axil_reset_sync.*
+TOP_SCAN_ENTRY_BUFFER ?= BUFx2_ASAP7_75t_R
 
 export TOP_NAME TOP_REPORTS SRAM_MASTER TILE_MASTER TOP_MACRO_LEFS TOP_MACRO_LIBS
 export TOP_TILE_CHANNEL TOP_FEEDER_CHANNEL TOP_B_PAIR_GAP TOP_ROUTING_BAND TOP_A_GAP TOP_EAST_STRIP
 export TOP_SOUTH_STRIP TOP_WRITEBACK_GAP TOP_CORE_MARGIN TOP_MACRO_HALO TOP_BUMP_PITCH TOP_BUMP_STRAP TOP_PLACE_DENSITY
-export TOP_SCAN_CHAINS TOP_SCAN_CHAINS_COUNT TOP_SCAN_KEEP
+export TOP_SCAN_CHAINS TOP_SCAN_CHAINS_COUNT TOP_SCAN_KEEP TOP_SCAN_ENTRY_BUFFER
 
 TOP_SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) vt=$(VT_LIST) dont_use=$(TOP_DONT_USE_CELLS) \
   clock_gate=$(CLOCK_GATE_CELL)
@@ -64,7 +65,7 @@ TOP_SETTINGS = $(TOP_SYNTH_SETTINGS) channel=$(TOP_TILE_CHANNEL) feeder=$(TOP_FE
   b_gap=$(TOP_B_PAIR_GAP) band=$(TOP_ROUTING_BAND) a_gap=$(TOP_A_GAP) east=$(TOP_EAST_STRIP) \
   south=$(TOP_SOUTH_STRIP) writeback=$(TOP_WRITEBACK_GAP) margin=$(TOP_CORE_MARGIN) \
   halo=$(TOP_MACRO_HALO) bumps=$(TOP_BUMP_PITCH),$(TOP_BUMP_STRAP) density=$(TOP_PLACE_DENSITY) \
-  chains=$(TOP_SCAN_CHAINS_COUNT) keep=$(TOP_SCAN_KEEP) layout_dont_use=$(TOP_LAYOUT_DONT_USE_CELLS)
+  chains=$(TOP_SCAN_CHAINS_COUNT) keep=$(TOP_SCAN_KEEP) entry=$(TOP_SCAN_ENTRY_BUFFER) layout_dont_use=$(TOP_LAYOUT_DONT_USE_CELLS)
 TOP_LAYOUT_INPUTS = $(TOP_FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl $(TOP_FLOW)/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
 .PHONY: top top-views top-synth top-floorplan top-place top-picture top-early top-scan-check top-clean
@@ -82,25 +83,25 @@ top-clean:
 $(TOP_STAMPS)/views: $(TILE_VIEW_SOURCE) FORCE
 	$(call content_stamp,$(TILE_VIEW_SOURCE) $(TILE_SDC) $(TOP_FLOW)/tile_views.tcl,$(TOOL_VERSIONS))
 
-$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): export STAGE_IN = $(TILE_VIEW_SOURCE)
-$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): export VIEW_CORNER = ss
-$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): export VIEW_LIBS = $(SS_LIBS)
-$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): export VIEW_LEF = $(TILE_VIEW_LEF)
-$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): export STAGE_OUT = $(TILE_VIEW_SLOW)
+$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): private export STAGE_IN = $(TILE_VIEW_SOURCE)
+$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): private export VIEW_CORNER = ss
+$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): private export VIEW_LIBS = $(SS_LIBS)
+$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): private export VIEW_LEF = $(TILE_VIEW_LEF)
+$(TILE_VIEW_LEF) $(TILE_VIEW_SLOW): private export STAGE_OUT = $(TILE_VIEW_SLOW)
 $(TILE_VIEW_LEF) $(TILE_VIEW_SLOW) &: $(TOP_STAMPS)/views
 	$(call timed_run,$(TOP_LOGS)/views_slow.log,$(PNR) $(TOP_FLOW)/tile_views.tcl)
 
-$(TILE_VIEW_FAST): export STAGE_IN = $(TILE_VIEW_SOURCE)
-$(TILE_VIEW_FAST): export VIEW_CORNER = ff
-$(TILE_VIEW_FAST): export VIEW_LIBS = $(FF_LIBS)
-$(TILE_VIEW_FAST): export STAGE_OUT = $(TILE_VIEW_FAST)
+$(TILE_VIEW_FAST): private export STAGE_IN = $(TILE_VIEW_SOURCE)
+$(TILE_VIEW_FAST): private export VIEW_CORNER = ff
+$(TILE_VIEW_FAST): private export VIEW_LIBS = $(FF_LIBS)
+$(TILE_VIEW_FAST): private export STAGE_OUT = $(TILE_VIEW_FAST)
 $(TILE_VIEW_FAST): $(TOP_STAMPS)/views
 	$(call timed_run,$(TOP_LOGS)/views_fast.log,$(PNR) $(TOP_FLOW)/tile_views.tcl)
 
-$(TILE_VIEW_TYPICAL): export STAGE_IN = $(TILE_VIEW_SOURCE)
-$(TILE_VIEW_TYPICAL): export VIEW_CORNER = tt
-$(TILE_VIEW_TYPICAL): export VIEW_LIBS = $(TT_LIBS)
-$(TILE_VIEW_TYPICAL): export STAGE_OUT = $(TILE_VIEW_TYPICAL)
+$(TILE_VIEW_TYPICAL): private export STAGE_IN = $(TILE_VIEW_SOURCE)
+$(TILE_VIEW_TYPICAL): private export VIEW_CORNER = tt
+$(TILE_VIEW_TYPICAL): private export VIEW_LIBS = $(TT_LIBS)
+$(TILE_VIEW_TYPICAL): private export STAGE_OUT = $(TILE_VIEW_TYPICAL)
 $(TILE_VIEW_TYPICAL): $(TOP_STAMPS)/views
 	$(call timed_run,$(TOP_LOGS)/views_typical.log,$(PNR) $(TOP_FLOW)/tile_views.tcl)
 
@@ -109,16 +110,16 @@ $(TOP_STAMPS)/1_synth: $(TOP_MACRO_LIBS) $(TOP_MACRO_LEFS) FORCE
 	$(if $(TOP_RTL),,$(error no RTL found for $(TOP_NAME) in rtl/))
 	$(call content_stamp,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl $(TOP_MACRO_LIBS),$(TOP_SYNTH_SETTINGS))
 
-$(TOP_DIR)/1_synth.v: export SYNTH_TOP = $(TOP_NAME)
-$(TOP_DIR)/1_synth.v: export SYNTH_FILES = $(TOP_RTL)
-$(TOP_DIR)/1_synth.v: export SYNTH_SDC = $(TOP_FUNC_SDC)
-$(TOP_DIR)/1_synth.v: export SYNTH_LIBS = $(SS_LIBS)
-$(TOP_DIR)/1_synth.v: export SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS)
-$(TOP_DIR)/1_synth.v: export SYNTH_MACRO_LEFS = $(TOP_MACRO_LEFS)
-$(TOP_DIR)/1_synth.v: export SYNTH_BLACKBOXES = $(TILE_MASTER)
-$(TOP_DIR)/1_synth.v: export DONT_USE_CELLS = $(TOP_DONT_USE_CELLS)
-$(TOP_DIR)/1_synth.v: export SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
-$(TOP_DIR)/1_synth.v: export SYNTH_REPORTS = $(TOP_REPORTS)/synth
+$(TOP_DIR)/1_synth.v: private export SYNTH_TOP = $(TOP_NAME)
+$(TOP_DIR)/1_synth.v: private export SYNTH_FILES = $(TOP_RTL)
+$(TOP_DIR)/1_synth.v: private export SYNTH_SDC = $(TOP_FUNC_SDC)
+$(TOP_DIR)/1_synth.v: private export SYNTH_LIBS = $(SS_LIBS)
+$(TOP_DIR)/1_synth.v: private export SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS)
+$(TOP_DIR)/1_synth.v: private export SYNTH_MACRO_LEFS = $(TOP_MACRO_LEFS)
+$(TOP_DIR)/1_synth.v: private export SYNTH_BLACKBOXES = $(TILE_MASTER)
+$(TOP_DIR)/1_synth.v: private export DONT_USE_CELLS = $(TOP_DONT_USE_CELLS)
+$(TOP_DIR)/1_synth.v: private export SYNTH_NETLIST = $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/1_synth.v: private export SYNTH_REPORTS = $(TOP_REPORTS)/synth
 $(TOP_DIR)/1_synth.v: $(TOP_STAMPS)/1_synth
 	$(call timed_run,$(TOP_LOGS)/1_synth.log,$(SYNTH))
 
@@ -128,11 +129,11 @@ define top_layout_step
 $(TOP_STAMPS)/$(1): $(3) FORCE
 	$$(call content_stamp,$(3) $(TOP_FLOW)/$(2) $(TOP_LAYOUT_INPUTS) $(5),$$(TOP_SETTINGS))
 
-$(4): export STAGE_IN = $(3)
-$(4): export STAGE_OUT = $(firstword $(4))
-$(4): export FLOW_DIR = $(TOP_FLOW)
-$(4): export TOP_SDC = $(TOP_FUNC_SDC)
-$(4): export DONT_USE_CELLS = $(TOP_LAYOUT_DONT_USE_CELLS)
+$(4): private export STAGE_IN = $(3)
+$(4): private export STAGE_OUT = $(firstword $(4))
+$(4): private export FLOW_DIR = $(TOP_FLOW)
+$(4): private export TOP_SDC = $(TOP_FUNC_SDC)
+$(4): private export DONT_USE_CELLS = $(TOP_LAYOUT_DONT_USE_CELLS)
 $(4) &: $(TOP_STAMPS)/$(1)
 	$$(call timed_run,$(TOP_LOGS)/$(1).log,$$(PNR) $(TOP_FLOW)/$(2))
 endef
@@ -151,9 +152,9 @@ $(eval $(call top_layout_step,3_4_report,place_report.tcl,$(TOP_DIR)/3_3_place.o
 $(TOP_STAMPS)/picture: $(TOP_DIR)/3_3_place.def FORCE
 	$(call content_stamp,$(TOP_DIR)/3_3_place.def $(TOP_FLOW)/picture.tcl,$(TOOL_VERSIONS))
 
-$(ROOT)/runs/ktc_top_place.png: export STAGE_IN = $(TOP_DIR)/3_3_place.def
-$(ROOT)/runs/ktc_top_place.png: export STAGE_OUT = $(ROOT)/runs/ktc_top_place.png
-$(ROOT)/runs/ktc_top_place.png: export PICTURE_RESOLUTION = 0.6
+$(ROOT)/runs/ktc_top_place.png: private export STAGE_IN = $(TOP_DIR)/3_3_place.def
+$(ROOT)/runs/ktc_top_place.png: private export STAGE_OUT = $(ROOT)/runs/ktc_top_place.png
+$(ROOT)/runs/ktc_top_place.png: private export PICTURE_RESOLUTION = 0.6
 $(ROOT)/runs/ktc_top_place.png: $(TOP_STAMPS)/picture
 	$(call timed_run,$(TOP_LOGS)/picture.log,$(VIEW) $(TOP_FLOW)/picture.tcl)
 

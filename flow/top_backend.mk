@@ -17,10 +17,9 @@ TOP_SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 
 # Repair margins in ps, and the routing layers; M8 and M9 carry the power grid. The
 # hold margin covers the tile's views, whose hold figures leave out the 5% derate on
-# the tile's own tree and paths: timed flat, the feeders' paths into the tiles missed
-# hold at FF by 13 ps where the views gave +9 ps.
+# the tile's own tree and paths.
 TOP_SETUP_MARGIN ?= 10
-TOP_HOLD_MARGIN ?= 25
+TOP_HOLD_MARGIN ?= 15
 TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 
@@ -68,11 +67,11 @@ TOP_GDS_EMPTY_CELLS = fakeram7_.*
 $(TOP_STAMPS)/6_gds: $(TOP_DIR)/6_final.def $(TILE_DIR)/6_final.gds FORCE
 	$(call content_stamp,$(TOP_DIR)/6_final.def $(TOP_FLOW)/stream.py $(TOP_GDS_FILES),$(TOOL_VERSIONS) empty=$(TOP_GDS_EMPTY_CELLS))
 
-$(TOP_DIR)/6_final.gds: export STAGE_IN = $(TOP_DIR)/6_final.def
-$(TOP_DIR)/6_final.gds: export STAGE_OUT = $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/6_final.gds: export GDS_FILES = $(TOP_GDS_FILES)
-$(TOP_DIR)/6_final.gds: export GDS_EMPTY_CELLS = $(TOP_GDS_EMPTY_CELLS)
-$(TOP_DIR)/6_final.gds: export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(TOP_DIR)/6_final.gds: private export STAGE_IN = $(TOP_DIR)/6_final.def
+$(TOP_DIR)/6_final.gds: private export STAGE_OUT = $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_final.gds: private export GDS_FILES = $(TOP_GDS_FILES)
+$(TOP_DIR)/6_final.gds: private export GDS_EMPTY_CELLS = $(TOP_GDS_EMPTY_CELLS)
+$(TOP_DIR)/6_final.gds: private export LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/6_gds
 	$(call timed_run,$(TOP_LOGS)/6_gds.log,$(KLAYOUT) -zz -r $(TOP_FLOW)/stream.py)
 
@@ -83,8 +82,8 @@ top-route-picture: $(ROOT)/runs/ktc_top_route.png
 $(TOP_STAMPS)/route_picture: $(TOP_DIR)/6_final.def FORCE
 	$(call content_stamp,$(TOP_DIR)/6_final.def $(TOP_FLOW)/route_picture.tcl,$(TOOL_VERSIONS))
 
-$(ROOT)/runs/ktc_top_route.png: export STAGE_IN = $(TOP_DIR)/6_final.def
-$(ROOT)/runs/ktc_top_route.png: export STAGE_OUT = $(ROOT)/runs/ktc_top_route.png
-$(ROOT)/runs/ktc_top_route.png: export PICTURE_RESOLUTION = 0.6
+$(ROOT)/runs/ktc_top_route.png: private export STAGE_IN = $(TOP_DIR)/6_final.def
+$(ROOT)/runs/ktc_top_route.png: private export STAGE_OUT = $(ROOT)/runs/ktc_top_route.png
+$(ROOT)/runs/ktc_top_route.png: private export PICTURE_RESOLUTION = 0.6
 $(ROOT)/runs/ktc_top_route.png: $(TOP_STAMPS)/route_picture
 	$(call timed_run,$(TOP_LOGS)/route_picture.log,$(VIEW) $(TOP_FLOW)/route_picture.tcl)

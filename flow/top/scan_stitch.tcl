@@ -154,6 +154,10 @@ proc output_net {inst} {
     return $net
 }
 
+set entry_buffer [[ord::get_db] findMaster $::env(TOP_SCAN_ENTRY_BUFFER)]
+if {$entry_buffer eq "NULL"} {
+    error "scan stitch: no cell $::env(TOP_SCAN_ENTRY_BUFFER)"
+}
 set links 0
 set table [open $::env(TOP_SCAN_CHAINS) w]
 puts $table "chain\tposition\tinstance\tx_um\ty_um"
@@ -180,6 +184,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set backward [expr {[distance $in_location [centre [lindex $flops end]]] + [distance [centre [lindex $flops 0]] $out_location]}]
     if {$backward < $forward} {
         set flops [lreverse $flops]
+    }
+
+    # Delay the chain's entry by two buffers beside its first flop. Only the shift mode
+    # times scan_in to that flop, and the repairs run in mission mode, where the path
+    # has no hold check, so it missed hold at FF by 5 ps when it ran straight.
+    lassign [[lindex $flops 0] getLocation] first_x first_y
+    foreach stage {0 1} {
+        set buffer [odb::dbInst_create $block $entry_buffer "scan_entry_${chain}_$stage"]
+        $buffer setLocation $first_x $first_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_entry_${chain}_$stage"]
+        [$buffer findITerm Y] connect $net
     }
 
     set position 0

@@ -1,4 +1,4 @@
-# Timing view and abstract of the placed tile
+# Timing view and abstract of the routed tile
 
 set_thread_count $::env(THREADS)
 
@@ -17,9 +17,16 @@ file mkdir $views
 set sdc [open $views/ktc_tile.views.sdc w]
 puts $sdc [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
 close $sdc
+# Time the tile's own tree and routed wires, so that the view's arcs carry the tile's
+# insertion delay. A view with ideal clocks put the hold checks at the tile's inputs
+# a whole tile tree early, and the top met a hold that failed by 15 ps when timed flat.
+set ::clock_tree_built 1
 read_sdc $views/ktc_tile.views.sdc
 source $::env(RC_TCL)
-estimate_parasitics -placement
+set spef [file rootname $::env(STAGE_OUT)].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 
 write_timing_model -library_name ktc_tile_$::env(VIEW_CORNER) $::env(STAGE_OUT)
 puts "timing view at $::env(VIEW_CORNER) in $::env(STAGE_OUT)"
