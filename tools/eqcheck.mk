@@ -26,16 +26,16 @@ export EQCHECK_EXE SYNTH_EXE EQCHECK_WALL EQCHECK_SCAN_CELLS EQCHECK_SCAN_ENABLE
 .PHONY: tile-equivalence top-equivalence
 
 # tile, with its inferred clock gates taken as enables
-tile-equivalence: export EQCHECK_TOP = $(TILE_TOP)
-tile-equivalence: export EQCHECK_SOURCE = $(TILE_EQUIVALENCE_SOURCE)
-tile-equivalence: export EQCHECK_HINTS = $(TILE_EQCHECK_HINTS)
-tile-equivalence: export EQCHECK_RTL = $(TILE_RTL)
-tile-equivalence: export EQCHECK_LIBS = $(SS_LIBS)
-tile-equivalence: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
-tile-equivalence: export EQCHECK_CLOCKS = clk
-tile-equivalence: export EQCHECK_CLOCK_GATES = as_enables
-tile-equivalence: export EQCHECK_WORK = $(EQCHECK_DIR)/tile
-tile-equivalence: export EQCHECK_PNR = $(PNR)
+tile-equivalence: private export EQCHECK_TOP = $(TILE_TOP)
+tile-equivalence: private export EQCHECK_SOURCE = $(TILE_EQUIVALENCE_SOURCE)
+tile-equivalence: private export EQCHECK_HINTS = $(TILE_EQCHECK_HINTS)
+tile-equivalence: private export EQCHECK_RTL = $(TILE_RTL)
+tile-equivalence: private export EQCHECK_LIBS = $(SS_LIBS)
+tile-equivalence: private export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+tile-equivalence: private export EQCHECK_CLOCKS = clk
+tile-equivalence: private export EQCHECK_CLOCK_GATES = as_enables
+tile-equivalence: private export EQCHECK_WORK = $(EQCHECK_DIR)/tile
+tile-equivalence: private export EQCHECK_PNR = $(PNR)
 tile-equivalence:
 	@$(EQCHECK_SCRIPT)
 
@@ -43,18 +43,18 @@ tile-equivalence:
 # slow views, as in synthesis, so that the checker can read the synthesis stages.
 # The register block runs on the divided clock, so the control rule is off, and
 # glitches and crossings between the two clocks are left to timing.
-top-equivalence: export EQCHECK_TOP = $(TOP_NAME)
-top-equivalence: export EQCHECK_SOURCE = $(TOP_EQUIVALENCE_SOURCE)
-top-equivalence: export EQCHECK_HINTS = $(TOP_EQCHECK_HINTS)
-top-equivalence: export EQCHECK_RTL = $(TOP_RTL)
-top-equivalence: export EQCHECK_LIBS = $(SS_LIBS)
-top-equivalence: export EQCHECK_MACRO_LIBS = $(TOP_MACRO_LIBS)
-top-equivalence: export EQCHECK_BLACKBOXES = $(TILE_MASTER)
-top-equivalence: export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
-top-equivalence: export EQCHECK_CLOCKS = clk
-top-equivalence: export EQCHECK_CONTROL_RULE = off
-top-equivalence: export EQCHECK_CLOCK_GATES = as_enables
-top-equivalence: export EQCHECK_WORK = $(EQCHECK_DIR)/top
-top-equivalence: export EQCHECK_PNR = $(PNR)
+top-equivalence: private export EQCHECK_TOP = $(TOP_NAME)
+top-equivalence: private export EQCHECK_SOURCE = $(TOP_EQUIVALENCE_SOURCE)
+top-equivalence: private export EQCHECK_HINTS = $(TOP_EQCHECK_HINTS)
+top-equivalence: private export EQCHECK_RTL = $(TOP_RTL)
+top-equivalence: private export EQCHECK_LIBS = $(SS_LIBS)
+top-equivalence: private export EQCHECK_MACRO_LIBS = $(TOP_MACRO_LIBS)
+top-equivalence: private export EQCHECK_BLACKBOXES = $(TILE_MASTER)
+top-equivalence: private export EQCHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)
+top-equivalence: private export EQCHECK_CLOCKS = clk
+top-equivalence: private export EQCHECK_CONTROL_RULE = off
+top-equivalence: private export EQCHECK_CLOCK_GATES = as_enables
+top-equivalence: private export EQCHECK_WORK = $(EQCHECK_DIR)/top
+top-equivalence: private export EQCHECK_PNR = $(PNR)
 top-equivalence:
 	@$(EQCHECK_SCRIPT)
