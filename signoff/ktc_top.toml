@@ -1,4 +1,4 @@
-include = "signoff/ktc_top.limits.toml"
+include = ["signoff/ktc_top.limits.toml", "signoff/ktc_top.bumps.toml"]
 design = "design.json"
 patience = 4
 # the register block clock is clk divided by two in the block
