@@ -7,10 +7,10 @@ EQCHECK_WALL ?= 3600
 # eqcheck refuses any path through a symbolic link, and build/ may be one.
 EQCHECK_DIR = $(shell readlink -m $(BUILD_DIR))/eqcheck
 
-# The netlists proved are written from the last layout database of each level. Point
-# these at the routed databases once routing is in, or at a netlist (.v) to prove it as it is.
+# The netlists proved are written from the last layout database of each level, or
+# point these at a netlist (.v) to prove it as it is.
 TILE_EQUIVALENCE_SOURCE ?= $(TILE_DIR)/6_final.odb
-TOP_EQUIVALENCE_SOURCE ?= $(TOP_DIR)/5_2_route.odb
+TOP_EQUIVALENCE_SOURCE ?= $(TOP_DIR)/6_final.odb
 
 # hints of the synthesis run that made each netlist
 TILE_EQCHECK_HINTS ?= $(TILE_DIR)/1_synth.v.hints
