@@ -261,4 +261,6 @@ Each tile has a root clock gate, ``ktc_clock_gate``, whose enable comes from the
 Scan
 ----
 
-Every register except the two reset synchronizers is on a scan chain. The tile has 4 chains. At the top, chain ``k`` of the four tiles of row ``r`` is joined into top chain ``4r+k``, and the top's own registers form chains 16 to 19. Every clock gate has a test enable driven by ``scan_en``. The chains are stitched after placement.
+Every register except the two reset synchronizers is on a scan chain. The tile has 4 chains. At the top, chain ``k`` of the four tiles of row ``r`` is joined into top chain ``4r+k``, and the top's own registers form chains 16 to 19. Every clock gate has a test enable driven by ``scan_en``. The chains are stitched by location after a first global placement. Each chain stays on one clock, so none needs a lockup latch: the register block's registers, which run on ``axil_clk`` in mission mode, form chain 19 alone, and chains 16 to 18 share the rest of the top's registers equally. Each of the top's chains enters through two buffers beside its first register, because only the shift mode times that path.
+
+The shift is at 200 MHz (5 ns), with ``test_mode`` and ``scan_en`` high. The longest chains are the tile rows, about 3,680 registers each, so one pattern takes about 3,700 shift cycles.

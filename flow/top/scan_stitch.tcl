@@ -195,7 +195,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         $buffer setLocation $first_x $first_y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_entry_${chain}_$stage"]
+        set net [odb::dbNet_create $block "scan_entry_${chain}_${stage}_out"]
         [$buffer findITerm Y] connect $net
     }
 
