@@ -138,6 +138,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/6_gds
 # Views of the routed tile for the top: the abstract, and each corner's timing in a
 # session of its own, from constraints without the port drivers
 $(TILE_VIEW_SDC): $(TILE_SDC)
+	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 $(TILE_STAMPS)/views: $(TILE_DIR)/6_final.odb $(TILE_VIEW_SDC) FORCE

@@ -3,15 +3,14 @@
 # the tile's fast view, for hold at FF
 TOP_FAST_MACRO_LIBS = $(SRAM_LIB) $(TILE_VIEW_FAST)
 
-# Clock tree, at SS: buffers, skew and cluster size in ps and sinks. The tile's own
-# insertion (min and max in ps, from its final report) is given to the builder.
+# Clock tree, at SS: buffers, skew and cluster size in ps and sinks
 TOP_CLOCK_BUFFERS ?= BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 TOP_CLOCK_MAX_SKEW ?= 40
 TOP_CLOCK_CLUSTER ?= 32
-TOP_TILE_INSERTION_SS ?= 143 192
-TOP_TILE_INSERTION_FF ?= 90 127
-TOP_TILE_INSERTION_TRIM ?= 20
 TOP_SRAM_LEAD ?= 50
+# the tile's own insertion at SS (min and max in ps, from its final report), with which
+# the reports estimate the spread of tile and top registers; the flat check measures it
+TOP_TILE_INSERTION_SS ?= 143 192
 TOP_SRAM_BUFFER_DELAY ?= 40
 TOP_SRAM_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_SL
 
@@ -26,11 +25,10 @@ TOP_CLOCK_LAYERS ?= M4-M7
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 export SRAM_MASTER TILE_MASTER TOP_FAST_MACRO_LIBS TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_CLOCK_CLUSTER
-export TOP_TILE_INSERTION_SS TOP_TILE_INSERTION_FF TOP_TILE_INSERTION_TRIM TOP_SRAM_LEAD TOP_SRAM_BUFFER_DELAY TOP_SRAM_CLOCK_BUFFER
+export TOP_TILE_INSERTION_SS TOP_SRAM_LEAD TOP_SRAM_BUFFER_DELAY TOP_SRAM_CLOCK_BUFFER
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_FILL_CELLS
 
 TOP_BACKEND_SETTINGS = clock=$(TOP_CLOCK_BUFFERS),$(TOP_CLOCK_MAX_SKEW),$(TOP_CLOCK_CLUSTER) \
-  tile_insertion=$(TOP_TILE_INSERTION_SS),$(TOP_TILE_INSERTION_FF),$(TOP_TILE_INSERTION_TRIM) \
   sram=$(TOP_SRAM_LEAD),$(TOP_SRAM_BUFFER_DELAY),$(TOP_SRAM_CLOCK_BUFFER) margins=$(TOP_SETUP_MARGIN),$(TOP_HOLD_MARGIN) \
   layers=$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS) fill=$(TOP_FILL_CELLS)
 

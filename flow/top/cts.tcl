@@ -1,41 +1,8 @@
 # Top clock tree
 
-# The tile's views fold its own tree into the clock arcs and give the builder no
-# insertion delay, so a tree balanced on them clocks the tile's registers a whole tile
-# tree after the top's. Build on copies that carry the tile's insertion (min and max,
-# in ps) as clock tree paths, so the builder feeds the tile pins that much earlier.
-proc tile_view_with_insertion {view insertion copy} {
-    set source [open $view]
-    set target [open $copy w]
-    set kind ""
-    while {[gets $source line] >= 0} {
-        if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> found]} {
-            set kind $found
-        } elseif {$kind ne "" && [regexp {values\("0\.00000"\)} $line]} {
-            set value [expr {$kind eq "min" ? [lindex $insertion 0] : [lindex $insertion 1]}]
-            regsub {0\.00000} $line $value line
-        }
-        if {[regexp {^\s*timing\(\)} $line]} { set kind "" }
-        puts $target $line
-    }
-    close $source
-    close $target
-}
-set stem [file rootname $::env(STAGE_OUT)]
-set slow_copy $stem.tile_slow.lib
-set fast_copy $stem.tile_fast.lib
-
-# Take TOP_TILE_INSERTION_TRIM ps off the insertion in the copies. The tile pins then
-# come a little later than a full balance puts them, which narrows the window between
-# the tiles' registers and the top's and spares hold cells on the paths out of the tiles.
-set trim $::env(TOP_TILE_INSERTION_TRIM)
-tile_view_with_insertion [lindex $::env(TOP_MACRO_LIBS) end] \
-    [lmap value $::env(TOP_TILE_INSERTION_SS) {expr {$value - $trim}}] $slow_copy
-tile_view_with_insertion [lindex $::env(TOP_FAST_MACRO_LIBS) end] \
-    [lmap value $::env(TOP_TILE_INSERTION_FF) {expr {$value - $trim}}] $fast_copy
-set ::env(TOP_MACRO_LIBS) [lreplace $::env(TOP_MACRO_LIBS) end end $slow_copy]
-set ::env(TOP_FAST_MACRO_LIBS) [lreplace $::env(TOP_FAST_MACRO_LIBS) end end $fast_copy]
-
+# The tile's views are written from its routed layout with its propagated tree, so
+# their clock arcs carry the tile's insertion and the builder feeds the tile pins that
+# much ahead of the top's registers.
 source $::env(FLOW_DIR)/load_corners.tcl
 estimate_parasitics -placement
 

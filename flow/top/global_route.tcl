@@ -17,6 +17,34 @@ puts "on the global routes: [slack_summary]"
 # third more cells, where the reports show no broken slew or load limit.
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# Put a buffer back at each input port whose net reaches logic. Setup repair splits
+# a port's loads and can leave some on the port's own net, and every port must meet a
+# buffer first (axil_araddr[5] did not).
+set port_buffer [[ord::get_db] findMaster $::env(BUFFER_CELL)]
+set rebuffered {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set logic [lmap load [$net getITerms] {
+        expr {[string match BUF* [[[$load getInst] getMaster] getName]] ? [continue] : $load}
+    }]
+    if {![llength $logic]} continue
+    set name [$port getName]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[llength $rebuffered]"]
+    set buffered [odb::dbNet_create $block "port_buffer_[llength $rebuffered]_out"]
+    lassign [$port getFirstPinLocation] placed x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach load $logic {
+        $load disconnect
+        $load connect $buffered
+    }
+    lappend rebuffered $name
+}
+puts "input ports buffered again after the repair: [llength $rebuffered] ([join $rebuffered {, }])"
 detailed_placement
 
 # Route again in full, since the incremental update after the repair rerouted none of
