@@ -32,6 +32,13 @@ lef = "$tile_views/ktc_tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "$tile_views/ktc_tile_slow.lib", fast = "$tile_views/ktc_tile_fast.lib", typical = "$tile_views/ktc_tile_typical.lib" }
 
+# the widest writable field ends at bit 26 (INJECT), so no register reads the top five
+# bits of the AXI4-Lite write data
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "no register field lies above bit 26, and the interface leaves those write-data bits without effect"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
