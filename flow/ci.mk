@@ -4,9 +4,9 @@ CI_OUT := $(BUILD_DIR)/signoff
 CELL_LEF_GLOB := $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef
 FLOORPLAN_CHECK := python3 $(ROOT)/scripts/check_floorplan.py
 
-.PHONY: ci ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-layout ci-equivalence ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-flow ci-layout ci-equivalence ci-early ci-floorplan
 	@echo "ci: every check ran"
 
 # reference model self-test
@@ -26,6 +26,12 @@ ci-flow: tile tile-place top top-final
 	grep -h '^worst slack max\|^wns max' $(TILE_REPORTS)/place.rpt $(TOP_REPORTS)/place.rpt
 	python3 scripts/check_flow.py tile route $(TILE_REPORTS)/final.rpt --drc $(TILE_REPORTS)/route_drc.rpt
 	python3 scripts/check_flow.py top route $(TOP_REPORTS)/final.rpt --drc $(TOP_REPORTS)/route_drc.rpt
+
+# the routed layout of each level: legal cells and macros, every supply pin on the
+# grid, every net routed, each judged by the sign-off command against the pending list
+ci-layout: ci-flow top-views
+	signoff run signoff/ktc_tile.toml --only placement,macros,grid,routing -j 8 --out $(CI_OUT)/ci_tile_layout
+	signoff run signoff/ktc_top.toml --only placement,macros,grid,routing -j 8 --out $(CI_OUT)/ci_top_layout
 
 # the last netlist of each level's flow proved equal to the RTL
 ci-equivalence: ci-flow
