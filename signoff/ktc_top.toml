@@ -51,6 +51,16 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
+# The tile chains enter the column-0 tiles straight from their scan inputs. Inside each
+# tile the scan enable, held at 0 in mission mode, keeps every scan multiplexer on its
+# functional input; the search stops at the hardened tile, so it can't see that mux.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_row[*].g_col[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "scan data: in mission mode scan_en = 0 holds each tile's scan multiplexers on their functional inputs, so no tile register samples scan_in; the shift mode times the chains"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
