@@ -43,7 +43,7 @@ First review
    * - A stuck bit in a tile's A register reaches every tile east of it, so twins agree on a wrong value
      - serious
      - Even parity per byte on A words with their step control, B words and the result chain, checked at every tile input
-     - Bench run ``faults_mixed`` (A-word faults). B and chain faults have no injection kind and are not yet tested.
+     - Bench run ``faults_mixed`` (A-word faults). B and chain faults have no injection kind and are not yet tested, and the sign-off command's mutant draw at the tile shows it: a stuck bit in the chain parity's input (survivor 3 of run tile-3) is caught by no run.
      - open for B and chain
    * - Rerunning a whole half on other pairings can blame a healthy tile or find no outcome
      - serious
@@ -68,12 +68,12 @@ First review
    * - No horizontal routing over the B row for the shared B buses
      - serious
      - A routing band of about 35 um between the B row and the array
-     - Global route of the top with no overflow (4.2% of the die above 100% demand, hottest in the B feeder channels) and detailed routing with no violation (run top-2)
+     - Global route of the top with no overflow, its tightest area at (194, 530) um in the routing band south of the B row at 122% of what detailed routing can fill, 4.1% of the die above 100%, and detailed routing with no violation (runs top-2 and top-3)
      - covered
    * - SRAM hold buffers (about 26,600) missing from the cell budget
      - serious
      - SRAM clock pins on their own branch about 50 ps ahead of their drivers
-     - Hold repair after the top's clock tree added 4 cells at SRAM pins, with SRAM clock pins at 368 to 420 ps against 428 to 533 ps at the top's registers (run top-2)
+     - Hold repair after the top's clock tree added 1 cell at an SRAM pin. Timed flat on the routed top, each SRAM is clocked 42 to 94 ps (median 64 ps) ahead of the median of its drivers at SS and 24 to 56 ps at FF (``make hierarchy-check``, run top-3)
      - covered
    * - ``axil_phase`` cannot meet 720 ps on ``clk``
      - serious
@@ -83,8 +83,8 @@ First review
    * - The IR-drop budget was split the wrong way round between the levels
      - serious
      - Top 2.5%, tile 0.5%, with bumps modelled as pad-width sources on M9
-     - Sign-off IR-drop check at both levels
-     - open
+     - Sign-off IR-drop check at both levels: the tile drops 0.34% (2.4 mV, run tile-3); the top's run ended before its IR check (run top-3)
+     - open for the top
 
 Second review
 -------------
@@ -116,5 +116,50 @@ Second review
    * - The top's IR-drop run would load only the SRAMs and the top's own cells, not the sixteen tiles
      - serious
      - The sign-off command loads each hardened block with its own run's power unless a value is given. The top's run must show a current in every tile.
-     - Top IR-drop run, with the tile current checked in its report
+     - Top IR-drop run, with the tile current checked in its report. The top's power check counts each tile with the 18.1 mW of its own run (run top-3); its IR check had not reported when the pass ended.
+     - open
+
+Found in the first full pass
+----------------------------
+
+These cases were found by the runs and checks of the first pass through routing and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 30 24 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - The top's views of the tile had ideal clocks, so the top met hold at the tile's inputs that failed by 15 ps at FF when timed flat
+     - serious
+     - The views are timed with the tile's propagated tree and routed wires, each corner in a session of its own
+     - ``make hierarchy-check``: hold +8 ps at FF in both modes (run top-3)
+     - covered
+   * - A tile built on the way to the top's synthesis took the top's list of cells not to use, so layouts differed with the build order
+     - serious
+     - Stage variables are private to their targets
+     - Two tiles built in different folders and orders gave the same DEF, byte for byte (run top-3)
+     - covered
+   * - The scan-port bound counted a tile tree of clock latency, so the tile chains' ends missed it by 66 ps when timed flat
+     - minor
+     - The scan-port bounds leave out clock latency
+     - ``make hierarchy-check`` (run top-3)
+     - covered
+   * - ``irq`` and the AXI4-Lite responses are unknown through a power-on core reset, because ``rst_n`` stops ``axil_clk`` and the register block resets synchronously
+     - minor
+     - None in the RTL. The specification lets the register block keep its contents while it has no clock, so a system must ignore ``irq`` until ``axil_rst_n`` has been released for two ``axil_clk`` edges.
+     - ``make reset-check`` reports the first known cycle of each output
+     - open
+   * - Two tiles of one row that flip the same A-word bit cancel, so the tiles east of the second see no link fault, where the reference model marks every tile east of a flipping tile as faulty
+     - minor
+     - Not decided: either the model follows the RTL or the specification states the case
+     - A surviving mutant (a lane's injection index bit stuck at 1) that no run can kill while the two disagree
+     - open
+   * - A tile clock gate whose test enable is stuck high leaves no trace at any port, since an ungated tile takes in only idle words with good parity
+     - minor
+     - None in the RTL. Only power shows it, as tile clock power in the idle window of ``make idle-power-check``, which was not tried with such a gate.
+     - A surviving mutant of the sign-off command's draw at the top
      - open

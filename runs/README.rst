@@ -51,7 +51,6 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - not run
      - 147,005 (with macros)
-
    * - top-2
      - ``ktc_top``
      - detailed route
@@ -61,5 +60,23 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router
      - 61,260 cells
+   * - tile-3
+     - ``ktc_tile``
+     - whole sign-off run: SIGNOFF PASS
+     - +29.0 (sign-off +40.1)
+     - 0
+     - +21.4 / +7.6 (sign-off +21.0 / +7.4)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 3,614
+   * - top-3
+     - ``ktc_top``
+     - scan, final database, GDS; sign-off run unfinished
+     - +55.9 (routed, extracted)
+     - 0
+     - +23.6 / +11.2
+     - 0
+     - 0 router; 24 M9.W.5 in sign-off's deck
+     - 61,120 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`top-1`, :doc:`top-2`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt`` and ``signoff-top-1.txt``.
