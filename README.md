@@ -6,44 +6,72 @@ Keflavik-TC is the fault-tolerant tensor core partition of an ADAS inference acc
 
 The picture shows the placed top level: the B SRAM row across the north, the A SRAM pairs stacked west, the 4x4 array of tiles, the result SRAMs south and the control strip east.
 
+![Routed top level](runs/ktc_top_route.png)
+
+The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-3).
+
 ## Targets and results
 
-Figures come from the runs named, on commit `95e28c2`. The design is not signed off. The tile is routed and passes the sign-off command's layout, timing, DRC, LVS and equivalence checks. The top is routed with no router violation, but not yet filled, streamed or signed off.
+Figures come from the runs named, on a clean build of commit `c4072d4`; the later commits of this pass change the sign-off configuration, CI and documents, not the layouts. Run tile-3 and run top-3 are described in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput, normal | 4,096 cycles a product | 4,096 | bench `workload` |
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
-| Setup at SS, tile | 0 ps | +40.1 ps routed (sign-off), hold +21.0 SS / +7.4 FF | tile-2 |
-| Setup at SS, top | 0 ps | +62.7 ps at global route, hold +39.1 SS / +12.5 FF | top-2 |
-| Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized | tile-1 |
-| Top's own cells | about 25,000 (limit 75,000) | 32,032 synthesized | top-1 |
-| Outline | about 1.2:1 from 68% tile utilization | tile 71.5 x 72.4 um, top 477.6 x 580.5 um (1.22:1) | tile-1, top-1 |
-| Tile channels | at most 12 um | 11.88 to 11.98 um | top-1 |
-| SLVT share | at most 28% | tile 14.9% routed | tile-2 |
-| Clock insertion and skew | 640 ps and 120 ps | at most about 495 ps; tile and top registers within 140.4 to 153.3 ps (missed) | tile-2, top-2 |
-| Idle power | at most 14% of full load | not yet measured | |
-| Static IR drop | 3% a rail (top 2.5%, tile 0.5%) | not yet run | |
+| Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
+| Setup at SS, top | 0 ps | +55.9 ps routed on extracted wires, hold +23.6 SS / +11.2 FF; sign-off slack 42 of 42 items passed | top-3 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +21 ps SS / +8 ps FF, both modes | top-3, `make hierarchy-check` |
+| Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized, 24,084 routed | tile-3 |
+| Top's own cells | about 25,000 (limit 75,000) | 32,018 synthesized, 61,120 routed with scan, tree and hold cells | top-3 |
+| Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1) | tile-3, top-3 |
+| Tile channels | at most 12 um | 11.98 um | top-2 |
+| SLVT share | at most 28% | tile 14.9%, top 14.8%, in total 14.9% | top-3, `make slvt-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 467 ps and 65 ps at SS, 306 ps and 46 ps at FF | top-3, `make hierarchy-check` |
+| Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.7 mW, standard cells, TT) | top-3, `make idle-power-check` |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top not yet measured (its sign-off run ended before its IR check) | tile-3, top-3 |
+| Coverage | 90% lines and branches | tile 100% / 99.3%, top 100% / 99.2% | tile-3, CI |
+| Mutants caught | at least 85%, control logic 70% | tile 28 of 30, top 29 of 30; control 20 of 20 each | tile-3, CI |
 
 ## State
 
-Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench (all runs pass, and the mutant check passes at the top), and both levels placed and routed at full size on their designed floorplans. The tile is also through scan, clock tree, routing, GDS and its hand-off views, with its slice and scan shift checks, and the last netlist of each level is proved equal to the RTL.
+The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not: its last whole sign-off run failed DRC on 24 markers of M9.W.5 in the power grid and had not reported its IR-drop, LVS, routing, macro, clock, constraint and level checks when this pass ended (run top-3, excerpt in [runs/signoff-top-1.txt](runs/signoff-top-1.txt)); all of its other checks passed.
 
-Open: the top's fill, final database and GDS, the skew through the hierarchy (140.4 to 153.3 ps against 120), layouts that differ between build folders, whole sign-off runs that pass at both levels, coverage and RTL freeze, and the own checks of insertion and skew through the hierarchy, flat timing, SLVT share, idle power and the four-state reset check. `signoff/pending` lists every known miss with its reason.
+Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
+
+Open: the top's M9 width markers, a whole sign-off run of the top to its verdict (with its IR drop, bumps as pad-width sources on M9, and each tile's current), and from the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
+
+## RTL freeze
+
+The RTL is frozen at commit `c4072d4`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+
+| Level | Width | Height | Area | From |
+| --- | --- | --- | --- | --- |
+| Tile `ktc_tile` | 71.496 um | 72.360 um | 5,173.5 um2 | the synthesized cell area at 68% utilization of a square core, 0.54 um margins |
+| Top `ktc_top` | 477.576 um | 580.770 um | 277,361.8 um2 (1.216:1) | the 4x4 tile array with 11.98 um channels, the SRAM rows and stacks, and the control strip |
 
 ## Using the repository
 
-The test command is `make ci`. It runs the model's self-test, the sign-off command's function checks (lock, design, bench and mutants) at both levels, the flow at full size (both levels through detailed routing) with its slack and router violations held to `signoff/pending`, the equivalence check of each level's last netlist, the early sign-off run on each level, the floorplan check, and the tile's slice and scan shift checks. Each of the project's own checks is also run once on a damaged input and must fail. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs:
+
+- the reference model's self-test;
+- the sign-off command's function checks (lock, design, bench, mutants and coverage) at both levels;
+- the flow at full size, both levels through detailed routing, fill and GDS, with the routed slack on extracted wires and the router's violations held to `signoff/pending`;
+- the sign-off command's placement, macro, grid and routing checks on both routed levels (illegal cells or macros, unconnected supplies, unrouted nets);
+- the equivalence check of each level's last netlist against the RTL;
+- the early sign-off run of each level (constraints that match nothing, unconstrained endpoints, exceptions, taps);
+- the floorplan check, the tile's slice placement check, the scan shift through every chain of both levels and the four-state reset check, each also run on a damaged input, where it must fail.
 
 | Command | Result |
 | --- | --- |
-| `make tile`, `make top` | Synthesis, floorplan, power grid and placement in `build/tile` and `build/top` |
+| `make tile`, `make top-final` | Each level from synthesis to its final database and GDS, in `build/tile` and `build/top` |
+| `make signoff` | Both levels rebuilt, the whole sign-off run of the tile and then the top, and every own check |
+| `make own-checks` | The own checks alone: `tile-check top-scan-check hierarchy-check slvt-check idle-power-check reset-check` |
 | `make ci` | Everything that CI runs |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` from the reference model |
 | `tools/run_bench.sh` | Builds and runs the testbench |
 
-The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the design off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes.
+The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS, at both levels, signs the design off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes. Builds at a fixed thread count (8, `THREADS`) repeat exactly.
 
 ## Documents
 
