@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # M1 and M2 rails follow the rows and M5 straps lift them to the mesh. M6 and M7
 # straps spread the supply across the die and join the tiles' M5 straps from above.
-# M8 and M9 carry only power: each M9 strap lies under a column of bumps of its own
-# net, VDD and VSS columns in turn.
+# M8 and M9 carry only power: each group of M9 straps lies under a column of bumps of
+# its own net, VDD and VSS columns in turn.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -20,9 +20,17 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width $::env(TOP_BUMP_STRAP) \
-    -spacing [expr {$::env(TOP_BUMP_PITCH) / 2 - $::env(TOP_BUMP_STRAP)}] \
-    -pitch $::env(TOP_BUMP_PITCH) -offset [expr {$::env(TOP_BUMP_PITCH) / 4 - $::env(TOP_BUMP_STRAP) / 2}]
+# The deck allows M9 no wider than 2 um, so each bump column is a group of narrow
+# straps that together span the pad.
+set bump_pitch [expr {double($::env(TOP_BUMP_PITCH))}]
+set bump_pad [expr {double($::env(TOP_BUMP_PAD))}]
+set strap [expr {double($::env(TOP_BUMP_STRAP))}]
+set straps $::env(TOP_BUMP_STRAPS)
+set strap_step [expr {($bump_pad - $strap) / ($straps - 1)}]
+for {set i 0} {$i < $straps} {incr i} {
+  add_pdn_stripe -grid top -layer M9 -width $strap -spacing [expr {$bump_pitch / 2 - $strap}] \
+      -pitch $bump_pitch -offset [expr {$bump_pitch / 4 - $bump_pad / 2 + $i * $strap_step}]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
