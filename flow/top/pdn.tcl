@@ -46,9 +46,14 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# tiles: their grid ends on M5 straps, which the M6 straps cross
+# Tiles: their grid ends on M5 straps, which M6 straps of their own cross at half the
+# core pitch, with a VDD strap on the tile's middle, where the sign-off drop analysis
+# feeds each M5 strap; M7 straps of the core grid join them from above.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells $::env(TILE_MASTER) -halo 1
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(TOP_TILE_M6_PITCH) \
+    -offset $::env(TOP_TILE_M6_OFFSET)
 add_pdn_connect -grid tile -layers {M5 M6}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
