@@ -83,8 +83,8 @@ First review
    * - The IR-drop budget was split the wrong way round between the levels
      - serious
      - Top 2.5%, tile 0.5%, with bumps modelled as pad-width sources on M9
-     - Sign-off IR-drop check at both levels: the tile drops 0.34% (2.4 mV, run tile-3); the top's run ended before its IR check (run top-3)
-     - open for the top
+     - Sign-off IR-drop check at both levels: the tile drops 0.34% (2.4 mV, run tile-3). The top, fed at 12 um bumps on M9 with each tile's current, drops 4.09% on VDD and 4.23% on VSS (run top-4), worst at the tiles' feed points on their middle M5 straps in tile rows 2 and 3, where the top's M6 straps of the net pass 3.3 to 5.7 um from them; the top's own cells drop at most 1.58%
+     - open for the top: over its 2.5%
 
 Second review
 -------------

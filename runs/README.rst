@@ -78,5 +78,14 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 24 M9.W.5 in sign-off's deck
      - 61,120 cells
+   * - top-4
+     - ``ktc_top``
+     - M9 within the deck's width; whole sign-off run: IR drop missed, routing, levels and record unreported
+     - +33.2 (routed, extracted; sign-off slack passed)
+     - 0
+     - +22.8 / +6.9
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 62,050 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt`` and ``signoff-top-1.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt`` and ``signoff-top-2.txt``.

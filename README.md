@@ -8,11 +8,11 @@ The picture shows the placed top level: the B SRAM row across the north, the A S
 
 ![Routed top level](runs/ktc_top_route.png)
 
-The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-3).
+The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-4).
 
 ## Targets and results
 
-Figures come from the runs named, on a clean build of commit `c4072d4`; the later commits of this pass change the sign-off configuration, CI and documents, not the layouts. Run tile-3 and run top-3 are described in [runs/](runs/README.rst).
+Figures come from the runs named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`; run top-4 is a clean build of commit `973221e`, whose RTL, tile and constraints are those of `c4072d4` and whose top power grid keeps M9 within the deck's width. Commit `44fb859` and later change the top's grid over the tiles again; that layout is built and routed but not yet signed off (below). The runs are described in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
@@ -20,26 +20,26 @@ Figures come from the runs named, on a clean build of commit `c4072d4`; the late
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
 | Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
-| Setup at SS, top | 0 ps | +55.9 ps routed on extracted wires, hold +23.6 SS / +11.2 FF; sign-off slack 42 of 42 items passed | top-3 |
-| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +21 ps SS / +8 ps FF, both modes | top-3, `make hierarchy-check` |
+| Setup at SS, top | 0 ps | +33.2 ps routed on extracted wires, hold +22.8 SS / +6.9 FF; sign-off slack 42 of 42 items passed | top-4 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +21 ps SS / +8 ps FF, both modes | top-4, `make hierarchy-check` |
 | Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized, 24,084 routed | tile-3 |
-| Top's own cells | about 25,000 (limit 75,000) | 32,018 synthesized, 61,120 routed with scan, tree and hold cells | top-3 |
+| Top's own cells | about 25,000 (limit 75,000) | 32,018 synthesized, 62,050 routed with scan, tree and hold cells | top-4 |
 | Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1) | tile-3, top-3 |
 | Tile channels | at most 12 um | 11.98 um | top-2 |
-| SLVT share | at most 28% | tile 14.9%, top 14.8%, in total 14.9% | top-3, `make slvt-check` |
-| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 467 ps and 65 ps at SS, 306 ps and 46 ps at FF | top-3, `make hierarchy-check` |
-| Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.7 mW, standard cells, TT) | top-3, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top not yet measured (its sign-off run ended before its IR check) | tile-3, top-3 |
+| SLVT share | at most 28% | tile 14.9%, top 14.1%, in total 14.8% | top-4, `make slvt-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 459 ps and 86 ps at SS, 315 ps and 76 ps at FF | top-4, `make hierarchy-check` |
+| Idle power | at most 14% of full load | 3.7% (12.9 mW against 354.2 mW, standard cells, TT) | top-4, `make idle-power-check` |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 4.09% VDD, 4.23% VSS, **missed**, at the tiles' feed points (the top's own cells 1.58%) | tile-3, top-4 |
 | Coverage | 90% lines and branches | tile 100% / 99.3%, top 100% / 99.2% | tile-3, CI |
-| Mutants caught | at least 85%, control logic 70% | tile 28 of 30, top 29 of 30; control 20 of 20 each | tile-3, CI |
+| Mutants caught | at least 85%, control logic 70% | tile 28 of 30, top 29 of 30; control 20 of 20 each | tile-3, top-4, CI |
 
 ## State
 
-The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not: its last whole sign-off run failed DRC on 24 markers of M9.W.5 in the power grid and had not reported its IR-drop, LVS, routing, macro, clock, constraint and level checks when this pass ended (run top-3, excerpt in [runs/signoff-top-1.txt](runs/signoff-top-1.txt)); all of its other checks passed.
+The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not. Its whole sign-off run on the layout of run top-4 (excerpt in [runs/signoff-top-2.txt](runs/signoff-top-2.txt)) passed every check that had reported when this pass ended, DRC and LVS among them, but failed the static IR drop: 4.09% on VDD and 4.23% on VSS against 2.5%, worst at the tiles' feed points in tile rows 2 and 3, where the top's M6 straps pass 3.3 to 5.7 um from them. Its routing, level and record checks had not reported, so the run has no verdict.
 
-Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
+Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, a top power grid whose M9 meets the deck's width limit, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
 
-Open: the top's M9 width markers, a whole sign-off run of the top to its verdict (with its IR drop, bumps as pad-width sources on M9, and each tile's current), and from the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
+Open: the top's IR drop. Commit `44fb859` gives each tile M6 straps of the top's own at half the core pitch, with one of each net across the tile's mid-height where the feed points lie; that layout routes clean and meets its own timing report, but no sign-off run has measured it yet. Then a whole sign-off run of the top to its verdict. From the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
 
 ## RTL freeze
 
