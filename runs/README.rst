@@ -80,10 +80,10 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 61,120 cells
    * - top-4
      - ``ktc_top``
-     - M9 within the deck's width; whole sign-off run: IR drop missed, routing, levels and record unreported
-     - +33.2 (routed, extracted; sign-off slack passed)
+     - M9 within the deck's width; whole sign-off run: SIGNOFF FAIL on the IR drop alone
+     - +33.2 (routed, extracted; sign-off +37.8)
      - 0
-     - +22.8 / +6.9
+     - +22.8 / +6.9 (sign-off +9.4)
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,050 cells

@@ -58,11 +58,11 @@ Every own check (``make own-checks``) passed on this build, and each failed agai
 Sign-off
 --------
 
-The top's whole sign-off run on this layout (``signoff run signoff/ktc_top.toml -j 8 --record``, excerpt in ``signoff-top-2.txt``) passed lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, crossings, mutants, placement, grid, lvs, power, drc (no marker in any rule the deck judges, on 567 of the die's 2,832 windows, drawn by the command), electrical, parasitics, slack (42 of 42 items), corners, clocks, sdc, constrained, exceptions and macros. It failed ir, on both nets:
+The top's whole sign-off run on this layout (``signoff run signoff/ktc_top.toml -j 8 --record``, excerpt in ``signoff-top-2.txt``) ended in SIGNOFF FAIL on one check. It passed lock, size, structure, design, equiv, rtl, bench, coverage, gatesim, crossings, mutants, placement, grid, lvs, power (551.5 mW), drc (no marker in any rule the deck judges, on 567 of the die's 2,832 windows, drawn by the command), electrical, parasitics, slack (42 of 42 items; setup +37.8 ps, hold +9.4 ps), corners, clocks, sdc, constrained, exceptions, macros, routing, levels and goals, and wrote its figures to ``signoff.csv``. It failed ir, on both nets:
 
 - VDD drops 4.09% (28.6 mV at ``g_row[3].g_col[1].u_tile``, at 232.38, 171.49 um) and VSS 4.23% (29.6 mV at ``g_row[3].g_col[2].u_tile``), against the top's 2.5%. The average drop is 1.2 mV on each net, at 0.551 W in all.
 - The worst points are the tiles' feed points, each on the tile's middle M5 strap at the tile's mid-height. Their drop follows the distance from there to the nearest M6 strap of the net in the top's grid, whose 10.8 um pitch does not divide the 84.336 um tile pitch: 26 to 30 mV in tile rows 2 and 3 (3.3 to 5.7 um), 13 to 21 mV in rows 0 and 1 (0.5 to 1.6 um). The top's own cells drop at most 10.3 mV on VDD and 11.1 mV on VSS (1.58%), the SRAMs at most 8.2 mV. The loss is therefore in the tiles' thin M5 straps (0.12 um) between the top's M6 crossings and in those crossings' vias, not in the bumps or the upper mesh.
 
-When this pass ended, the run had not yet reported routing, levels or record (routing checks the die window by window, one at a time), so the top has no verdict and no rows in ``signoff.csv``. The miss is listed in ``signoff/pending``.
+The miss is listed in ``signoff/pending``.
 
 The fix follows from the figures: a grid of the top's own over each tile, with M6 straps at half the core pitch and one of each net across the tile's mid-height, joined to the core's M7 straps. It is commit 44fb859. Built and routed at full size, that layout met its own report (setup +27.5 ps at SS, hold +23.0 ps SS and +8.9 ps FF on extracted wires, 64,532 cells, no global-route overflow, no router violation); its IR drop is not yet measured, since the trial sign-off run of its ir check was stopped for memory while the whole run above shared the machine.

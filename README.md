@@ -20,7 +20,7 @@ Figures come from the runs named. Runs tile-3 and top-3 are clean builds of comm
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
 | Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
-| Setup at SS, top | 0 ps | +33.2 ps routed on extracted wires, hold +22.8 SS / +6.9 FF; sign-off slack 42 of 42 items passed | top-4 |
+| Setup at SS, top | 0 ps | +37.8 ps (sign-off), hold +9.4 ps; the flow's own report +33.2 ps, hold +22.8 SS / +6.9 FF | top-4 |
 | Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +21 ps SS / +8 ps FF, both modes | top-4, `make hierarchy-check` |
 | Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized, 24,084 routed | tile-3 |
 | Top's own cells | about 25,000 (limit 75,000) | 32,018 synthesized, 62,050 routed with scan, tree and hold cells | top-4 |
@@ -35,11 +35,11 @@ Figures come from the runs named. Runs tile-3 and top-3 are clean builds of comm
 
 ## State
 
-The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not. Its whole sign-off run on the layout of run top-4 (excerpt in [runs/signoff-top-2.txt](runs/signoff-top-2.txt)) passed every check that had reported when this pass ended, DRC and LVS among them, but failed the static IR drop: 4.09% on VDD and 4.23% on VSS against 2.5%, worst at the tiles' feed points in tile rows 2 and 3, where the top's M6 straps pass 3.3 to 5.7 um from them. Its routing, level and record checks had not reported, so the run has no verdict.
+The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not. Its whole sign-off run on the layout of run top-4 ended in SIGNOFF FAIL on one check (excerpt in [runs/signoff-top-2.txt](runs/signoff-top-2.txt), figures in [runs/signoff.csv](runs/signoff.csv)): 28 checks passed, DRC, LVS, routing, slack (setup +37.8 ps, hold +9.4 ps) and levels among them, and the static IR drop failed: 4.09% on VDD and 4.23% on VSS against 2.5%, worst at the tiles' feed points in tile rows 2 and 3, where the top's M6 straps pass 3.3 to 5.7 um from them.
 
 Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, a top power grid whose M9 meets the deck's width limit, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
 
-Open: the top's IR drop. Commit `44fb859` gives each tile M6 straps of the top's own at half the core pitch, with one of each net across the tile's mid-height where the feed points lie; that layout routes clean and meets its own timing report, but no sign-off run has measured it yet. Then a whole sign-off run of the top to its verdict. From the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
+Open: the top's IR drop. Commit `44fb859` gives each tile M6 straps of the top's own at half the core pitch, with one of each net across the tile's mid-height where the feed points lie; that layout routes clean and meets its own timing report, but no sign-off run has measured it yet. Then a whole sign-off run of the top on it. From the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
 
 ## RTL freeze
 
