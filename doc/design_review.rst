@@ -116,8 +116,8 @@ Second review
    * - The top's IR-drop run would load only the SRAMs and the top's own cells, not the sixteen tiles
      - serious
      - The sign-off command loads each hardened block with its own run's power unless a value is given. The top's run must show a current in every tile.
-     - Top IR-drop run, with the tile current checked in its report. The top's power check counts each tile with the 18.1 mW of its own run (run top-3); its IR check had not reported when the pass ended.
-     - open
+     - Top IR-drop run, with the tile current read from its report (run top-4): the drop analysis carries 0.551 W on VDD, where the power check's table gives 0.102 W for the top's own cells and SRAMs, and every tile's feed point draws current (2.1 mA leaves the middle M5 strap of tile (3,1) alone) and drops 13 to 30 mV, more than any of the top's own cells. How the 0.551 W splits among tiles and SRAMs was not reconciled.
+     - covered
 
 Found in the first full pass
 ----------------------------
