@@ -227,7 +227,7 @@ Fault injection
    * - 1, result
      - Bit ``BIT`` (0 to 31) of every result is inverted before its parity is made, so only a comparison finds it.
    * - 2, A word
-     - Bit ``BIT`` (0 to 255) of the forwarded A word is inverted after its parity is made, so every tile east of it sees a link fault.
+     - Bit ``BIT`` (0 to 255) of the forwarded A word is inverted after its parity is made, so every tile east of it sees a link fault. Each selected tile of a row inverts the same bit, so a tile sees the fault only when an odd number of selected tiles lie west of it in its row: two cancel.
    * - 3, drop
      - No result is inserted into the chain.
 

@@ -291,14 +291,19 @@ def faults_mixed():
                                                        m.KIND_A_WORD, 200))
     corner.registers = dict(fault_tiles=0, link_tiles=0xC08E, fault_counts=0,
                             irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
-    for product, flagged in ((spread, 0x0EC8), (corner, 0xC08E)):
+    # two tiles of row 0 invert the same bit (lane 5, bit 3): tile (0, 3) sees it restored
+    twice = random_product(509, m.E4M3, injection=m.Injection(m.tile_bit(0, 0) | m.tile_bit(0, 2),
+                                                              m.KIND_A_WORD, 83))
+    twice.registers = dict(fault_tiles=0, link_tiles=0x0006, fault_counts=0,
+                           irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    for product, flagged in ((spread, 0x0EC8), (corner, 0xC08E), (twice, 0x0006)):
         for tile in range(16):
             if flagged >> tile & 1:
                 row, column = divmod(tile, 4)
                 for i in range(16):
                     for j in range(16):
                         product.outputs[(16 * row + i, 16 * column + j)] = m.FP32_NAN
-    return [transient, pair, west, east, drop, normal, spread, corner]
+    return [transient, pair, west, east, drop, normal, spread, corner, twice]
 
 
 def directed():

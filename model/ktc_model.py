@@ -447,10 +447,16 @@ class Passes:
         if active and injection.kind == KIND_A_WORD:
             for r in range(4):
                 for c in range(4):
-                    if injection.selects(r, c):
-                        for east in range(c + 1, 4):
-                            self.link_tiles |= tile_bit(r, east)
+                    if self.link_fault(r, c):
+                        self.link_tiles |= tile_bit(r, c)
         return active
+
+    def link_fault(self, r, c):
+        """Whether tile (r, c) sees the injected A-word bit inverted: every selected tile west of it
+        inverts the same bit, so an even number of them cancel."""
+        injection = self.injection
+        flips = sum(injection.selects(r, west) for west in range(c))
+        return injection.kind == KIND_A_WORD and flips % 2 == 1
 
     def result(self, active, r, c, row, column):
         """One result of tile (r, c): None when missing, else (value, flagged)."""
@@ -462,7 +468,7 @@ class Passes:
             value ^= 1 << injection.bit
         if injection.kind == KIND_DROP and injection.selects(r, c):
             return None
-        flagged = injection.kind == KIND_A_WORD and any(injection.selects(r, west) for west in range(c))
+        flagged = self.link_fault(r, c)
         return (value, flagged)
 
 

@@ -220,6 +220,16 @@ def test_faults():
     corner = m.run_product(GOLDEN, False, m.Injection(m.tile_bit(3, 3), m.KIND_A_WORD, 1))
     assert corner.results == GOLDEN and corner.link_tiles == 0 and corner.irq == m.IRQ_DONE
 
+    # two tiles of a row invert the same bit, so the tiles east of the second see it restored
+    twice = m.run_product(GOLDEN, False, m.Injection(m.tile_bit(0, 0) | m.tile_bit(0, 2), m.KIND_A_WORD, 83))
+    assert twice.link_tiles == 0x0006 and twice.irq == m.IRQ_DONE | m.IRQ_LINK and twice.last_product == 0b100
+    assert [twice.results[i][c] for i in range(16) for c in range(16, 48)] == [m.FP32_NAN] * 512
+    assert [twice.results[i][c] for i in range(16) for c in range(48, 64)] == [GOLDEN[i][c] for i in range(16)
+                                                                               for c in range(48, 64)]
+    thrice = m.run_product(GOLDEN, True, m.Injection(m.tile_bit(1, 0) | m.tile_bit(1, 1) | m.tile_bit(1, 2),
+                                                     m.KIND_A_WORD, 5))
+    assert thrice.link_tiles == 0x00A0
+
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
