@@ -20,6 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# bench at the tile's own ports
+[[extra_bench]]
+top = "ktc_tile_port_tb"
+files = ["tb/ktc_tile_port_tb.sv"]
+plusargs = ["+test=all +seed=1"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
 
