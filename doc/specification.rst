@@ -126,7 +126,7 @@ Array row ``r`` computes output rows ``16r`` to ``16r+15`` and array column ``c`
 
 Row feeder ``r`` reads A SRAM ``r`` once every two cycles and repeats the word, and column feeder ``c`` reads B SRAM ``c`` every cycle. Row feeder ``r`` starts ``r`` cycles late and column feeder ``c`` starts ``c`` cycles late. Each tile registers its A and B words, uses them, and forwards A east and B south on the next cycle, so tile ``(r,c)`` receives the words of one step together, ``r+c`` cycles after tile ``(0,0)``.
 
-Every A word travels with its step control: valid, accumulator select, first, last, format, pass tag, ``i`` and ``jp``. Every A word with its step control, every B word and every result on the result chain carries even parity on each byte. The feeders generate it from the SRAM read register onward. Each tile checks it at its input registers (on every cycle, valid or not), checks that the B valid equals the A valid, and reports a link fault. A result whose output used a step with a link fault carries a link-error flag. Faults in SRAM contents are common to both twins and are not detected.
+Every A word travels with its step control: valid, accumulator select, first, last, format, pass tag, ``i`` and ``jp``. Every A word with its step control, every B word and every result on the result chain carries even parity on each byte. The feeders generate it from the SRAM read register onward. Each tile checks it at its input registers (on every cycle, valid or not), checks that the B valid equals the A valid, and reports a link fault. A cycle with the B valid high and the A valid low is still taken as a step, so the result that it completes carries the link-error flag. A result whose output used a step with a link fault carries a link-error flag. Faults in SRAM contents are common to both twins and are not detected.
 
 The result chain
 ~~~~~~~~~~~~~~~~
