@@ -43,8 +43,8 @@ First review
    * - A stuck bit in a tile's A register reaches every tile east of it, so twins agree on a wrong value
      - serious
      - Even parity per byte on A words with their step control, B words and the result chain, checked at every tile input
-     - Bench run ``faults_mixed`` (A-word faults). B and chain faults have no injection kind and are not yet tested, and the sign-off command's mutant draw at the tile shows it: a stuck bit in the chain parity's input (survivor 3 of run tile-3) is caught by no run.
-     - open for B and chain
+     - Bench run ``faults_mixed`` (A-word faults, detected and recorded at the right tile). B-word and chain parity faults are driven at the tile's own ports by the tile port bench (``tb/ktc_tile_port_tb.sv``), which checks the link-fault output, the link-error flag and the remade chain parity, and catches the chain-parity mutant that the top-level bench left (run function-2). They have no injection kind, so no top-level run records them in ``LINK_TILES``; the recording path is the one that the A-word runs check.
+     - covered at the tile, open at the top
    * - Rerunning a whole half on other pairings can blame a healthy tile or find no outcome
      - serious
      - Each quarter of the half is rerun on all four columns and voted. No majority marks the product uncorrectable.
@@ -155,9 +155,9 @@ These cases were found by the runs and checks of the first pass through routing 
      - open
    * - Two tiles of one row that flip the same A-word bit cancel, so the tiles east of the second see no link fault, where the reference model marks every tile east of a flipping tile as faulty
      - minor
-     - Not decided: either the model follows the RTL or the specification states the case
-     - A surviving mutant (a lane's injection index bit stuck at 1) that no run can kill while the two disagree
-     - open
+     - The specification states the case (a tile sees the fault when an odd number of selected tiles lie west of it in its row), and the model follows it
+     - Model self-test (two and three selected tiles of a row) and the ninth product of bench run ``faults_mixed`` (tiles (0,0) and (0,2), bit 83). The mutant of a lane's injection index that survived at the tile shows at no top-level port, since a flipped bit anywhere flags the same results, and the tile port bench, which checks the inverted bit at every ``BIT``, catches it (run function-2).
+     - covered
    * - A tile clock gate whose test enable is stuck high leaves no trace at any port, since an ungated tile takes in only idle words with good parity
      - minor
      - None in the RTL. Only power shows it, as tile clock power in the idle window of ``make idle-power-check``, which was not tried with such a gate.

@@ -88,4 +88,4 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0 router; 0 in sign-off's deck
      - 62,050 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`function-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt`` and ``signoff-top-2.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt`` and ``signoff-top-2.txt``.
