@@ -83,8 +83,8 @@ First review
    * - The IR-drop budget was split the wrong way round between the levels
      - serious
      - Top 2.5%, tile 0.5%, with bumps modelled as pad-width sources on M9
-     - Sign-off IR-drop check at both levels: the tile drops 0.34% (2.4 mV, run tile-3). The top, fed at 12 um bumps on M9 with each tile's current, drops 4.09% on VDD and 4.23% on VSS (run top-4), worst at the tiles' feed points on their middle M5 straps in tile rows 2 and 3, where the top's M6 straps of the net pass 3.3 to 5.7 um from them; the top's own cells drop at most 1.58%
-     - open for the top: over its 2.5%
+     - Sign-off IR-drop check at both levels: the tile drops 0.34% (2.4 mV, run tile-3). The top, fed at 12 um bumps on M9 with each tile's current, dropped 4.09% on VDD and 4.23% on VSS (run top-4), worst at the tiles' feed points on their middle M5 straps, which the top's M6 straps crossed up to 5.7 um away. With M6 straps of the top's own over each tile, one of each net across its mid-height, it drops 1.95% on VDD and 2.03% on VSS (run top-5), and the tiles' feed points 13.8 mV at most
+     - covered
 
 Second review
 -------------

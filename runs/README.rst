@@ -87,5 +87,14 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,050 cells
+   * - top-5
+     - ``ktc_top``
+     - M6 straps over each tile; whole sign-off run: SIGNOFF PASS
+     - +27.5 (routed, extracted; sign-off +25.9)
+     - 0
+     - +23.0 / +8.9 (sign-off +22.3 / +8.8)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 64,532 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt`` and ``signoff-top-2.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.
