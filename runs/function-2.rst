@@ -24,4 +24,6 @@ The sign-off command's function checks on these sources (``--only design,bench,c
    PASS  mutants      all 29 of 30 caught; control 20 of 20
            note: survivor 18 (all): rtl/ktc_clock_gate.sv:10: g_row[0].g_col[0].u_tile.u_clock_gate.test_enable stuck at 1 at pin SE
 
+The top's function checks and gate-level runs were repeated on commit cddfdf2, which holds all of the above (``--only design,bench,gatesim,coverage,mutants``): all passed, gatesim with 22 of 22 items on the synthesized and final netlists, and mutants again 29 of 30 with survivor 18.
+
 The extra bench does not count at a release, so the tile's own figures there stay at 93.3% of mutants and 99.3% of branches. The top's survivor 18 keeps a tile's clock running and changes only power, and stays listed. The RTL did not change.
