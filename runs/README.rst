@@ -87,6 +87,15 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,050 cells
+   * - tile-4
+     - ``ktc_tile``
+     - layout of tile-3, sources of commit cddfdf2 with the tile port bench; whole sign-off run: SIGNOFF PASS
+     - +29.0 (sign-off +40.1)
+     - 0
+     - +21.4 / +7.6 (sign-off +21.0 / +7.4)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 3,614
    * - top-5
      - ``ktc_top``
      - M6 straps over each tile; whole sign-off run: SIGNOFF PASS
@@ -97,4 +106,4 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0 router; 0 in sign-off's deck
      - 64,532 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.

@@ -8,11 +8,11 @@ The picture shows the placed top level: the B SRAM row across the north, the A S
 
 ![Routed top level](runs/ktc_top_route.png)
 
-The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-4).
+The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-5).
 
 ## Targets and results
 
-Figures come from the runs named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`; run top-4 is a clean build of commit `973221e`, whose RTL, tile and constraints are those of `c4072d4` and whose top power grid keeps M9 within the deck's width. Commit `44fb859` and later change the top's grid over the tiles again; that layout is built and routed but not yet signed off (below). The runs are described in [runs/](runs/README.rst).
+Figures come from the runs named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`. Run top-5 is a clean build of commit `c9a706a`, whose RTL, tile and constraints are those of `c4072d4` and whose top power grid adds M6 straps over each tile. Run tile-4 is the tile's whole sign-off run, and run function-2 the top's function and gate-level checks, on commit `cddfdf2`, which adds the tile port bench and a bench case and changes no RTL, constraint or layout script; later commits change only documents and run records. The runs are described in [runs/](runs/README.rst).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
@@ -20,26 +20,26 @@ Figures come from the runs named. Runs tile-3 and top-3 are clean builds of comm
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
 | Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
-| Setup at SS, top | 0 ps | +37.8 ps (sign-off), hold +9.4 ps; the flow's own report +33.2 ps, hold +22.8 SS / +6.9 FF | top-4 |
-| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +21 ps SS / +8 ps FF, both modes | top-4, `make hierarchy-check` |
+| Setup at SS, top | 0 ps | +25.9 ps (sign-off), hold +22.3 SS / +8.8 FF; the flow's own report +27.5 ps, hold +23.0 SS / +8.9 FF | top-5 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +21 ps SS, hold +21 ps SS / +7 ps FF, both modes | top-5, `make hierarchy-check` |
 | Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized, 24,084 routed | tile-3 |
-| Top's own cells | about 25,000 (limit 75,000) | 32,018 synthesized, 62,050 routed with scan, tree and hold cells | top-4 |
+| Top's own cells | about 25,000 (limit 75,000) | 31,982 synthesized, 64,532 routed with scan, tree and hold cells | top-5 |
 | Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1) | tile-3, top-3 |
 | Tile channels | at most 12 um | 11.98 um | top-2 |
-| SLVT share | at most 28% | tile 14.9%, top 14.1%, in total 14.8% | top-4, `make slvt-check` |
-| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 459 ps and 86 ps at SS, 315 ps and 76 ps at FF | top-4, `make hierarchy-check` |
-| Idle power | at most 14% of full load | 3.7% (12.9 mW against 354.2 mW, standard cells, TT) | top-4, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 4.09% VDD, 4.23% VSS, **missed**, at the tiles' feed points (the top's own cells 1.58%) | tile-3, top-4 |
-| Coverage | 90% lines and branches | tile 100% / 99.3%, top 100% / 99.2% | tile-3, CI |
-| Mutants caught | at least 85%, control logic 70% | tile 28 of 30, top 29 of 30; control 20 of 20 each | tile-3, top-4, CI |
+| SLVT share | at most 28% | tile 14.9%, top 14.4%, in total 14.8% | top-5, `make slvt-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 439 ps and 73 ps at SS, 293 ps and 56 ps at FF | top-5, `make hierarchy-check` |
+| Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.4 mW, standard cells, TT) | top-5, `make idle-power-check` |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD (13.7 mV), 2.03% VSS (14.2 mV) | tile-3, top-5 |
+| Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (99.3% branches by the top-level bench alone), top 100% / 99.2% | tile-4, top-5, CI |
+| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (28 of 30 by the top-level bench alone), top 29 of 30; control 20 of 20 each | tile-4, top-5, CI |
 
 ## State
 
-The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)). The top is not. Its whole sign-off run on the layout of run top-4 ended in SIGNOFF FAIL on one check (excerpt in [runs/signoff-top-2.txt](runs/signoff-top-2.txt), figures in [runs/signoff.csv](runs/signoff.csv)): 28 checks passed, DRC, LVS, routing, slack (setup +37.8 ps, hold +9.4 ps) and levels among them, and the static IR drop failed: 4.09% on VDD and 4.23% on VSS against 2.5%, worst at the tiles' feed points in tile rows 2 and 3, where the top's M6 straps pass 3.3 to 5.7 um from them.
+Both levels are signed off. The tile's whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)), and again on the sources of commit `cddfdf2` with the tile port bench (run tile-4, excerpt in [runs/signoff-tile-3.txt](runs/signoff-tile-3.txt)). The top's whole sign-off run on the layout of run top-5 ended in SIGNOFF PASS with 29 checks passed (excerpt in [runs/signoff-top-3.txt](runs/signoff-top-3.txt), figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS, routing, slack (setup +25.9 ps, hold +8.8 ps), the static IR drop (1.95% on VDD, 2.03% on VSS) and levels among them. Every own check passed on that build and failed on its damaged input. `signoff/pending` is empty.
 
-Closed: the specification, interface and design review, the reference model, the RTL of both levels, the testbench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, a top power grid whose M9 meets the deck's width limit, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
+Closed: the specification, interface and design review, the reference model, the RTL of both levels, the top-level testbench and the tile port bench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, a top power grid whose M9 meets the deck's width limit and whose M6 straps over each tile hold the tiles' feed points within the top's IR-drop share, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
 
-Open: the top's IR drop. Commit `44fb859` gives each tile M6 straps of the top's own at half the core pitch, with one of each net across the tile's mid-height where the feed points lie; that layout routes clean and meets its own timing report, but no sign-off run has measured it yet. Then a whole sign-off run of the top on it. From the design review: `irq` unknown through a power-on core reset, two injections in one row that cancel (the model and the RTL disagree), a tile clock gate's test enable stuck high that no port shows, and B-word and chain parity faults and last-output-pair faults with no injection. Surviving mutants: tile 3 (chain parity) and 25 (injection index), top 18 (clock gate test enable). `signoff/pending` lists every known miss of the sign-off command with its figure, and [the design review](doc/design_review.rst) lists every open case with what covers it.
+Open, from the design review: `irq` and the AXI4-Lite responses unknown through a power-on core reset; a tile clock gate's test enable stuck high, which no port shows (the top's surviving mutant 18); B-word and chain parity faults, which are checked at the tile's ports but have no injection kind at the top; and faults in the last output pair of a product, which injection does not reach because it acts on whole passes. [The design review](doc/design_review.rst) lists every open case with what covers it.
 
 ## RTL freeze
 
@@ -55,7 +55,7 @@ The RTL is frozen at commit `c4072d4`. Later RTL changes need a reason from a re
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs:
 
 - the reference model's self-test;
-- the sign-off command's function checks (lock, design, bench, mutants and coverage) at both levels;
+- the sign-off command's function checks (lock, design, bench, mutants and coverage) at both levels, the tile's with the tile port bench (`tb/ktc_tile_port_tb.sv`) as an extra bench;
 - the flow at full size, both levels through detailed routing, fill and GDS, with the routed slack on extracted wires and the router's violations held to `signoff/pending`;
 - the sign-off command's placement, macro, grid and routing checks on both routed levels (illegal cells or macros, unconnected supplies, unrouted nets);
 - the equivalence check of each level's last netlist against the RTL;
