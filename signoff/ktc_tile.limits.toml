@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze from 68% utilization, 71.496 x 72.360 um
+[[goal]]
+figure = "die_area_um2"
+max = 5174

@@ -86,3 +86,8 @@ max = 4096
 figure = "safe_gemm_cycles_at_16_lanes"
 value = "bench_safe_gemm_cycles * bench_lanes / 16"
 max = 8192
+
+# outline fixed at RTL freeze, 477.576 x 580.770 um (1.22:1) around the 4x4 tile array
+[[goal]]
+figure = "die_area_um2"
+max = 277362
