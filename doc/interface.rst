@@ -73,7 +73,7 @@ Top-level ports
      - out
      - 1
      - ``axil_clk``
-     - Level interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, from a register
+     - Level interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, from a register, low during either reset
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -204,6 +204,10 @@ Where requests meet
      - The read returns the value before the write.
    * - Write address and write data on different edges
      - The write happens on the edge at which both have been accepted. Each channel accepts one beat and then waits for the response to be taken.
+   * - ``rst_n`` or ``axil_rst_n`` asserted during an AXI4-Lite transfer
+     - The transfer ends and gets no response, and the master must drop it. A write whose address and data have both been accepted has changed its register. Any other write is dropped without effect. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID``, ``RVALID`` and ``irq`` are low from the assertion until the port reset is released, as given in :doc:`specification` under Resets.
+   * - ``rst_n`` alone while ``irq`` is high
+     - ``irq`` is low during the reset. ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values, so ``irq`` goes high again at the first ``axil_clk`` edge after the port reset is released.
    * - Back-pressure on ``res_*`` during a rerun
      - The rerun goes on. Only the drain waits.
    * - Several products end while ``DONE`` is set

@@ -234,7 +234,7 @@ Fault injection
 Resets
 ------
 
-``rst_n`` resets the core and ``axil_rst_n`` the register block. Each is asserted asynchronously and released synchronously by a two-flop synchronizer. All other registers have synchronous resets.
+``rst_n`` resets the core and ``axil_rst_n`` the register block. Each is asserted asynchronously and released synchronously by a two-flop synchronizer. A third synchronizer on ``axil_clk``, the port reset, takes the AND of both, so either reset asserts it. All other registers have synchronous resets.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -244,12 +244,16 @@ Resets
      - What it does
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties both operand halves and result buffers, stops every pass, clears the sequencer, loader, feeders, write-back and drain, resets the control pipeline of every tile (whose clock enables are forced on meanwhile), restarts product numbering, and holds the divider, so ``axil_clk`` stops and ``axil_phase`` stays low. The register block keeps its contents and completes no transfer, since it has no clock. ``ld_ready`` and ``res_valid`` are low from the first ``clk`` edge after assertion until the reset has been released for 4 cycles.
+     - Empties both operand halves and result buffers, stops every pass, clears the sequencer, loader, feeders, write-back and drain, resets the control pipeline of every tile (whose clock enables are forced on meanwhile), restarts product numbering, and holds the divider, so ``axil_clk`` stops and ``axil_phase`` stays low. It ends any AXI4-Lite transfer through the port reset, and the register block keeps its contents. ``ld_ready`` and ``res_valid`` are low from the first ``clk`` edge after assertion until the reset has been released for 4 cycles.
    * - ``axil_rst_n``
      - 8 ``clk`` cycles while ``rst_n`` is high
-     - Returns every register to its reset value and ends any AXI4-Lite transfer. Events that occur meanwhile are lost. ``AWREADY``, ``WREADY`` and ``ARREADY`` are low, and ``BVALID`` and ``RVALID`` low, until the reset has been released for 2 ``axil_clk`` cycles. The core keeps running, and products whose loading starts later take the reset ``CTRL`` value.
+     - Returns every register to its reset value and ends any AXI4-Lite transfer through the port reset. Events that occur meanwhile are lost. The core keeps running, and products whose loading starts later take the reset ``CTRL`` value.
 
-When both are asserted together, the register block is reset at the first two ``axil_clk`` edges after the divider restarts, because its synchronizer still holds reset then. An access in the first ``clk`` cycle after either reset has ended is not accepted, and the first accepted one is handled normally.
+The port reset holds ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID``, ``RVALID`` and ``irq`` low. They go low at the assertion without a clock edge, because the synchronizer's output gates them, so they are known and low at every ``clk`` edge after either reset is asserted, from power-on too. The port reset is released at the second ``axil_clk`` edge after both resets are high. After a core reset ``axil_clk`` restarts only with the divider, so that is the sixth ``clk`` edge after ``rst_n`` is released. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again from the first ``axil_clk`` edge after the release, and the readies rise at the second. ``BVALID`` and ``RVALID`` stay low until a new transfer. The handshake registers and the ``irq`` register are reset synchronously at the ``axil_clk`` edges that the port reset holds, so they are clean when it is released.
+
+A transfer that has not completed at the assertion is ended as follows. Once a write's address and data have both been accepted, its register has changed, and a response not yet taken is dropped. A write with only one channel accepted, and a read whose address was accepted, are dropped without effect. The master must drop every transfer ended this way, because no response will come. A request that it still offers is accepted once the readies rise, and is handled normally.
+
+When both are asserted together, the register block is reset at the first two ``axil_clk`` edges after the divider restarts, because its synchronizer still holds reset then. The port reset is released at the same edge as the register block's.
 
 Clocking
 --------

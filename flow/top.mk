@@ -58,7 +58,7 @@ TOP_TILE_M6_OFFSET ?= 3.636
 # placement, and the top's own scan chains with the registers kept off them
 TOP_PLACE_DENSITY ?= 0.55
 TOP_SCAN_CHAINS_COUNT ?= 4
-TOP_SCAN_KEEP ?= u_core_reset_sync.* u_axil_reset_sync.*
+TOP_SCAN_KEEP ?= u_core_reset_sync.* u_axil_reset_sync.* u_port_reset_sync.*
 TOP_SCAN_ENTRY_BUFFER ?= BUFx2_ASAP7_75t_R
 
 export TOP_NAME TOP_REPORTS SRAM_MASTER TILE_MASTER TOP_MACRO_LEFS TOP_MACRO_LIBS

@@ -3,6 +3,7 @@
 module ktc_regs (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        port_rst_n,
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        axil_phase,
@@ -161,7 +162,7 @@ module ktc_regs (
   logic released;
 
   always_ff @(posedge axil_clk) begin
-    if (!axil_rst_n) begin
+    if (!port_rst_n) begin
       released <= 1'b0;
     end else begin
       released <= 1'b1;
@@ -191,16 +192,18 @@ module ktc_regs (
   logic [15:0]          write_mask;
   logic [REGISTERS-1:0] write_hit;
 
-  // The readies and valids come from registers. They are also gated with the
-  // synchronized reset, which asserts at once, because a core reset stops
-  // axil_clk and would otherwise leave them at their old values.
-  assign awready = axil_rst_n & address_ready;
-  assign wready = axil_rst_n & data_ready;
-  assign bvalid = axil_rst_n & response_valid;
+  // The readies and valids come from registers. Gate them with the port
+  // reset, which asserts without a clock, because a core reset stops axil_clk
+  // and would otherwise leave them at their old or unknown values. Accept only
+  // on the gated readies, so that no transfer is taken at the axil_clk edges
+  // that the port reset still holds after a core reset.
+  assign awready = port_rst_n & address_ready;
+  assign wready = port_rst_n & data_ready;
+  assign bvalid = port_rst_n & response_valid;
   assign bresp = response;
 
-  assign address_accept = awvalid & address_ready;
-  assign data_accept = wvalid & data_ready;
+  assign address_accept = awvalid & awready;
+  assign data_accept = wvalid & wready;
   assign write_fire = (address_held | address_accept) & (data_held | data_accept);
   assign address_held_next = (address_held | address_accept) & ~write_fire;
   assign data_held_next = (data_held | data_accept) & ~write_fire;
@@ -220,7 +223,7 @@ module ktc_regs (
   end
 
   always_ff @(posedge axil_clk) begin
-    if (!axil_rst_n) begin
+    if (!port_rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
       response_valid <= 1'b0;
@@ -270,6 +273,7 @@ module ktc_regs (
   logic [3:0][8:0]  fault_counts_sum;
   logic [31:0]      products;
   logic [18:0]      last_product;
+  logic             interrupt;
 
   assign irq_set = {window_load_error,
                     window_link,
@@ -298,7 +302,6 @@ module ktc_regs (
       ctrl_safe <= 1'b0;
       irq_status <= '0;
       irq_enable <= '0;
-      irq <= 1'b0;
       fault_tiles <= '0;
       link_tiles <= '0;
       fault_counts <= '0;
@@ -318,7 +321,6 @@ module ktc_regs (
 
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
-      irq <= |(irq_status_next & irq_enable_next);
 
       fault_tiles <= (fault_tiles & ~(write_hit[REG_FAULT_TILES] ? write_data[15:0] & write_mask[15:0] : 16'd0)) | window_fault_tiles;
       link_tiles <= (link_tiles & ~(write_hit[REG_LINK_TILES] ? write_data[15:0] & write_mask[15:0] : 16'd0)) | window_link_tiles;
@@ -349,6 +351,17 @@ module ktc_regs (
     end
   end
 
+  // Interrupt, held low with the handshakes
+  always_ff @(posedge axil_clk) begin
+    if (!port_rst_n) begin
+      interrupt <= 1'b0;
+    end else begin
+      interrupt <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  assign irq = port_rst_n & interrupt;
+
   // Read channel
 
   logic        read_ready;
@@ -359,11 +372,11 @@ module ktc_regs (
   logic [31:0] read_value;
   logic        read_accept;
 
-  assign arready = axil_rst_n & read_ready;
-  assign rvalid = axil_rst_n & read_valid;
+  assign arready = port_rst_n & read_ready;
+  assign rvalid = port_rst_n & read_valid;
   assign rdata = read_data;
   assign rresp = read_response;
-  assign read_accept = arvalid & read_ready;
+  assign read_accept = arvalid & arready;
   assign read_valid_next = read_accept | (read_valid & ~rready);
 
   // select the register read
@@ -386,7 +399,7 @@ module ktc_regs (
   end
 
   always_ff @(posedge axil_clk) begin
-    if (!axil_rst_n) begin
+    if (!port_rst_n) begin
       read_valid <= 1'b0;
       read_ready <= 1'b0;
     end else begin

@@ -66,6 +66,7 @@ module ktc_top
   logic core_rst_n;
   logic axil_clk;
   logic axil_sync_rst_n;
+  logic port_sync_rst_n;
 
   ktc_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -87,6 +88,15 @@ module ktc_top
     .arst_n(axil_rst_n),
     .test_mode(test_mode),
     .rst_n(axil_sync_rst_n)
+  );
+
+  // Quiet the AXI4-Lite handshakes and irq during either reset. A core reset
+  // stops axil_clk, so only an asynchronous assertion reaches them then.
+  ktc_reset_sync u_port_reset_sync (
+    .clk(axil_clk),
+    .arst_n(rst_n & axil_rst_n),
+    .test_mode(test_mode),
+    .rst_n(port_sync_rst_n)
   );
 
   // Retime the core reset for the feeders and write-back, which lie far
@@ -138,6 +148,7 @@ module ktc_top
   ktc_regs u_regs (
     .axil_clk(axil_clk),
     .axil_rst_n(axil_sync_rst_n),
+    .port_rst_n(port_sync_rst_n),
     .clk(clk),
     .core_rst_n(core_rst_n),
     .axil_phase(axil_phase),

@@ -148,7 +148,7 @@ proc fence {name x0 y0 x1 y1} {
 set control [fence east_control [expr {$array_x + $array_width + $channel / 2}] $array_y $x1 $array_top]
 set control_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_sequencer|u_regs|u_clock_div|u_core_reset_sync|u_axil_reset_sync)\.} [plain_name $inst]]} {
+    if {[regexp {^(u_sequencer|u_regs|u_clock_div|u_core_reset_sync|u_axil_reset_sync|u_port_reset_sync)\.} [plain_name $inst]]} {
         $control addInst $inst
         incr control_count
     }
