@@ -3,10 +3,11 @@
 #
 # tools/reset_check.sh BUILD_DIR [RTL_DIR]
 #
-# Runs tb/ktc_reset_tb.sv in poppy from an unknown state, once with both resets
-# released together and once with the register block released 10 cycles after the
-# core, and fails on a control output of ktc_top that is still X or Z once the
-# specification needs it known. RTL_DIR (rtl by default) lets a damaged copy be run.
+# Runs tb/ktc_reset_tb.sv in poppy from an unknown state, once for each reset
+# sequence, and fails on a control output of ktc_top that is still X or Z once the
+# specification needs it known, on an AXI4-Lite handshake or irq that is not low
+# through a reset, and on a first access after a reset that is not handled normally.
+# RTL_DIR (rtl by default) lets a damaged copy be run.
 set -uo pipefail
 
 if [[ $# -lt 1 || $# -gt 2 ]]; then
@@ -18,7 +19,7 @@ build=$(realpath -m "$1")
 rtl=$(realpath -m "${2:-$(dirname "$0")/../rtl}")
 cd "$(dirname "$0")/.."
 bench=tb/ktc_reset_tb.sv
-sequences=(together staggered)
+sequences=(together staggered core block core_write core_read block_write block_read)
 
 fail() {
   echo "$1"
@@ -60,7 +61,7 @@ for sequence in "${sequences[@]}"; do
   code=$?
   verdict=$(grep -E '^RESET FOUR-STATE (PASS|FAIL)$' "$log" | tail -1)
   sed -n '/^cycles: /,/^axil_rdata /p' "$log"
-  grep -m 10 '^ERROR' "$log"
+  grep -m 12 '^ERROR' "$log"
   if [[ $code -ne 0 || $verdict != "RESET FOUR-STATE PASS" ]]; then
     status=1
     [[ -n $verdict ]] || grep -m 5 -i 'error' "$log"
