@@ -3,7 +3,7 @@ Keflavik-TC specification
 
 Keflavik-TC is the tensor core partition of an ADAS inference accelerator. It multiplies a 64x256 A tile by a 256x64 B tile in BF16, or a 64x512 A tile by a 512x64 B tile in FP8 (E4M3 or E5M2), and returns the 64x64 product in FP32. The partition is built in ASAP7 and runs at 1.11 GHz (900.9 ps). Sixteen copies of one hardened tile, ``ktc_tile``, form a 4x4 systolic array. The top level, ``ktc_top``, holds 20 SRAM macros, the loader, the operand feeders, write-back with its twin comparator and vote, the drain, the fault sequencer and an AXI4-Lite register block.
 
-Ports, registers and the exact outcome of every request are given in :doc:`interface`. This document gives the function, the arithmetic, the schedule, fault handling, resets, the floorplan and the clocking.
+Ports, registers and the exact outcome of every request are given in :doc:`interface`. This document gives the function, the arithmetic, the schedule, fault handling, resets, clocking, scan, the floorplan, the power grid and the timing budgets. How a chip places the partition is given in :doc:`integration`.
 
 Sizing
 ------
@@ -262,9 +262,543 @@ Clocking
 
 Each tile has a root clock gate, ``ktc_clock_gate``, whose enable comes from the sequencer and is retimed by a register next to the tile. It is forced on during a core reset so that the tile's synchronous reset acts. The sequencer turns a tile's clock on four cycles before the first step of a pass reaches it, and off once the tile's last result of the last pass has left it. With no work queued every tile is gated off.
 
+Clock structure
+---------------
+
+Each level builds a tree of its own. A tile register is clocked through the top's tree to the tile's ``clk`` pin and then through the tile's root gate and tree, so the partition's targets apply flat, from the ``clk`` port to every register of both levels.
+
+Top tree
+~~~~~~~~
+
+``clk`` enters on M5 at the middle of the south edge (x = 275.532 um), below the gap between the result pairs, so that the root lies on the array's centre line. One tree runs from there to the sixteen tile pins and to the top's registers and 1,049 clock gates (run top-3). It is built at SS from SLVT buffers (``BUFx16f`` down to ``BUFx4``) without inverters, aims at 40 ps of skew, clusters 32 sinks a leaf and is routed on M4 to M7. The tile's timing views are written with the tile's propagated tree, so their clock arcs carry the tile's insertion and the builder feeds each tile pin that much ahead of the top's registers.
+
+The SRAMs are kept off this tree. Left on it, the builder puts them on one macro tree with the tiles, far from the registers that drive them. Their clock pins are taken off ``clk`` before the tree is built, and each SRAM is then hung on a ``BUFx4`` SLVT buffer of its own beside its clock pin. The buffer is fed from the tree net that clocks the SRAM 50 ps ahead of the median SS arrival at the registers that drive its inputs. The branch delay is first taken as 40 ps plus 0.6 ps a micron from the feeding net, then corrected by what the timer finds over at most four rounds, and each SRAM keeps the feeder that came closest. Clocking the SRAMs ahead of their drivers gives their inputs hold margin, so hold repair adds almost no cells at SRAM pins (1 in run top-3).
+
+Tile tree
+~~~~~~~~~
+
+The tile's ``clk`` pin lies at the middle of its north edge on M5, and its one load is the root gate ``u_clock_gate`` (an ``ICGx1``). The gate's enable is ``tile_clk_en`` from the retiming register beside the tile, and its test enable is ``scan_en``. Behind it the tree reaches the tile's 3,678 registers through the 481 clock gates that synthesis infers (run tile-1), whose test enables are joined to ``scan_en`` after the floorplan. The builder may resize those gates from ``ICGx2`` to ``ICGx5``, because gates left at the smallest size needed a buffer behind nearly every one (789 buffers and up to 232 ps of insertion, run tile-2). It aims at 30 ps of skew, clusters 32 sinks a leaf and is routed on M4 and M5.
+
+Divider
+~~~~~~~
+
+``ktc_clock_div`` makes ``axil_clk``. Its phase flop toggles on every ``clk`` edge outside a core reset and drives ``axil_phase``, and the divider flop follows the phase flop one cycle later. An AO22 selects the divider in mission mode and ``clk`` while ``test_mode`` is high. The constraints define ``axil_clk`` on the buffer ``u_axil_buf`` behind that selector, because the tree builder fails on a generated clock at the divider flop's own output. The sinks of ``axil_clk`` are the 245 registers of the register block (run top-3).
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The targets hold at SS and at FF. The flat figures are the latest clock arrival at a register of ``clk`` after the ``clk`` port, with the 5% late derate, and the spread of those arrivals over every register of ``clk`` in the top and its tiles. They leave out the SRAMs, which lead on purpose, and the register block on ``axil_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+     - Run
+   * - Tile tree skew
+     - 30 ps, the builder's aim
+     - 20 ps
+     - not recorded
+     - tile-3
+   * - Tile insertion, ``clk`` pin to registers
+     - none
+     - 142 to 192 ps, mean 166 ps
+     - not recorded
+     - tile-2
+   * - SRAM lead over the median of its drivers
+     - 50 ps at SS
+     - 43 to 95 ps, median 64 ps
+     - 25 to 57 ps, median 33 ps
+     - top-3
+   * - Insertion through the hierarchy
+     - 640 ps
+     - 439 ps
+     - 293 ps
+     - top-5
+   * - Skew through the hierarchy
+     - 120 ps
+     - 73 ps
+     - 56 ps
+     - top-5
+
+Against its targets the partition keeps 201 ps of insertion and 47 ps of skew at SS, and 347 ps and 64 ps at FF.
+
 Scan
 ----
 
-Every register except the two reset synchronizers is on a scan chain. The tile has 4 chains. At the top, chain ``k`` of the four tiles of row ``r`` is joined into top chain ``4r+k``, and the top's own registers form chains 16 to 19. Every clock gate has a test enable driven by ``scan_en``. The chains are stitched by location after a first global placement. Each chain stays on one clock, so none needs a lockup latch: the register block's registers, which run on ``axil_clk`` in mission mode, form chain 19 alone, and chains 16 to 18 share the rest of the top's registers equally. Each of the top's chains enters through two buffers beside its first register, because only the shift mode times that path.
+Every register except the three reset synchronizers is on a scan chain. The tile has 4 chains. At the top, chain ``k`` of the four tiles of row ``r`` is joined into top chain ``4r+k``, and the top's own registers form chains 16 to 19. Every clock gate has a test enable driven by ``scan_en``. The chains are stitched by location after a first global placement. Each chain stays on one clock, so none needs a lockup latch: the register block's registers, which run on ``axil_clk`` in mission mode, form chain 19 alone, and chains 16 to 18 share the rest of the top's registers equally. Each of the top's chains enters through two buffers beside its first register, because only the shift mode times that path.
 
 The shift is at 200 MHz (5 ns), with ``test_mode`` and ``scan_en`` high. The longest chains are the tile rows, about 3,680 registers each, so one pattern takes about 3,700 shift cycles.
+
+Floorplan
+---------
+
+Both outlines were fixed at the RTL freeze (commit ``c4072d4``), and each level's limits hold its die area as a goal (at most 5,174 um2 for the tile and 277,362 um2 for the top). The kit's grid has sites of 0.054 um, rows of 0.27 um, and M4 and M5 tracks every 0.048 um.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's core is a square sized for 68% utilization of the synthesized cells. The flops are swapped for their scan twins after the floorplan, so each counts at its twin's size. Synthesis gave 3,085 um2 with 3,678 flops (run tile-1), and a scan flop is 0.27 um wider than its plain flop, 0.073 um2 more, so about 3,353 um2 are placed. The square's side is then sqrt(3,353 / 0.68) = 70.22 um. Each side is rounded up to whole groups of four sites and four rows, so that the core splits into 4 x 4 slices of whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 70.416 x 71.280 um (1,304 sites by 264 rows), 5,019.3 um2
+   * - Margin
+     - 0.54 um on each side
+   * - Die
+     - 71.496 x 72.360 um, 5,173.5 um2
+   * - Slice
+     - 17.604 x 17.820 um (326 sites by 66 rows)
+   * - Utilization
+     - 71% after placement with scan (run tile-2), 72.0% routed (3,614 um2 of cells, run tile-3)
+
+Tile pins
+~~~~~~~~~
+
+A crosses the tile from west to east on M4, and B and the result chain cross it from north to south on M5. Every output leaves at the height or x position where its input entered, so that abutting tiles meet straight across the channel. Pins are 0.024 x 0.24 um on the 0.048 um tracks, and the north and south pins keep off the tracks of the M5 supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``a_in_data``, ``a_in_par``
+     - west
+     - M4
+     - Bits ``64p+63:64p`` beside slice row ``p``, bit 0 lowest, each byte followed by its parity bit
+   * - ``a_in_ctl``, ``a_in_ctl_par``
+     - west
+     - M4
+     - The middle of the edge
+   * - ``a_out_*``
+     - east
+     - M4
+     - At the heights of their inputs
+   * - ``b_in_data``, ``b_in_par``
+     - north
+     - M5
+     - The bits of lanes ``q``, ``q+4``, ``q+8`` and ``q+12`` above slice column ``q``, each lane's in order
+   * - ``tile_row``, ``tile_inject_*``, ``tile_clk_en``, ``tile_link_fault``
+     - north
+     - M5
+     - Between slice columns 0 and 1
+   * - ``acc_in_*``, ``b_in_valid``, ``clk``
+     - north
+     - M5
+     - Between slice columns 1 and 2, ``clk`` at the middle of the edge
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - Between slice columns 2 and 3
+   * - ``b_out_*``, ``acc_out_*``
+     - south
+     - M5
+     - Below their inputs
+
+Slice plan
+~~~~~~~~~~
+
+Lane ``4p+q`` lies in slice row ``p``, counted from the south, and slice column ``q``, counted from the west, so its A bits enter beside its slice and its B bits above it. A lane's registers form a block, 36 rows high, of upright stacks with one flop a row and the bits rising northwards. From the slice's outer edge inwards the stacks hold the operands with their parity, the product with its exponents, sign and live bits, the held product, and the two aligned products. Gaps of 60, 8, 40 and 8 sites between the stacks leave room for the multiplier ahead of the product and the shifters ahead of the aligned products. Each stack is as wide as its widest scan flop.
+
+Each block keeps to the outer corner of its slice, 0.54 um in from the edges. Blocks in slice columns 0 and 1 run eastwards and those in columns 2 and 3 are mirrored, and blocks in slice rows 0 and 1 stand at the slice's south edge and those in rows 2 and 3 at its north edge. The middle of the core is left as a cross for the adder tree. Its first-stage registers stand at the centre in four stacks of 32 bits, the step sum 36 rows below them, and the accumulators (the add stage, the normalized significand and both exponents) 44 rows below the sum, towards the south edge where the result chain leaves. The placement fixes 2,809 registers on these sites before global placement (run tile-1), and they keep their sites through routing (run tile-2). Global placement fills the rest of the core at a density of 0.72.
+
+Top outline
+~~~~~~~~~~~
+
+The top's width is whichever is larger, the B row or the A stack, the array and the control strip side by side. Its height stacks, from the south, the port strip, the result SRAMs, the write-back gap, the array, the routing band and the B row. The tile pitch is the tile and a 12 um channel, rounded down to the 0.048 um track pitch, so that no channel is wider than 12 um and every macro pin lies on a track. The SRAM (``fakeram7_256x256``) is 33.25 x 84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - From
+     - Size (um)
+   * - Tile pitch
+     - 71.496 + 12 and 72.360 + 12, rounded down to 0.048 um
+     - 83.472 x 84.336
+   * - Channels between tiles
+     - The pitch less the tile
+     - 11.976
+   * - Array
+     - Three pitches and a tile each way
+     - 321.912 x 325.368
+   * - SRAM pair
+     - Two SRAMs and a 35 um feeder channel
+     - 101.5 x 84
+   * - Width of the B row
+     - Four pairs and three gaps of 5.5 um
+     - 422.5
+   * - Width across the array
+     - An A pair, a 12 um gap, the array and a 40 um control strip
+     - 475.412
+   * - Core width
+     - The larger width, rounded up to a site
+     - 475.416
+   * - Core height
+     - 30 + 84 + 20 + 325.368 + 35 + 84 = 578.368, rounded up to a row
+     - 578.610
+   * - Die
+     - The core and 1.08 um margins
+     - 477.576 x 580.770 (1.216:1), 277,361.8 um2
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros follow the data flow. B words enter the array from the north and flow south, so the B SRAM row spans the north edge. A words flow east, so the A SRAM pairs stack at the west, pair ``r`` beside array row ``r``. Results leave row 3 at the south, so the result SRAMs lie under the array. The sequencer, register block, divider and reset synchronizers keep to a strip east of the array, near the register block's pins. In each SRAM pair half 0 is mirrored on the west and half 1 stands on the east, so both face the feeder channel between them. Every tile stands in R0, because A must leave east at the heights where it entered west. Macros sit on the 0.048 um track pitch, because the router finds no access to an SRAM or tile pin off its track (run top-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lower left corner (um)
+     - Orientation
+   * - Tile ``(r,c)``
+     - x = 114.576 + 83.472c, y = 135.312 + 84.336(3 - r), row 0 at the north
+     - R0
+   * - B pair of column ``c``
+     - y = 495.648, x = 1.104, 125.712, 250.368 and 374.976, spread evenly over the core width
+     - half 0 MY, half 1 R0
+   * - A pair of row ``r``
+     - x = 1.104, y = 375.648 - 85.008r, stacked down from the array's top edge with 1 um between SRAMs
+     - half 0 MY, half 1 R0
+   * - Result pair ``b``
+     - y = 31.296, x = 141.312 and 308.256, each centred under array columns ``2b`` and ``2b+1``
+     - half 0 MY, half 1 R0
+
+The A SRAMs keep 1 um apart because a pin at the top of one lay within spacing of the obstruction of the one above when they abutted (run top-2). Rows stop 1 um short of every macro, and taps end each row piece.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Size (um)
+     - Holds
+   * - Channels between tiles
+     - 11.976
+     - The A, B and chain links between tiles and the tile control
+   * - Feeder channel of each SRAM pair
+     - 35
+     - The feeder logic at both SRAMs' pins
+   * - Routing band, between the array and the B row
+     - 34.968
+     - The B buses on their way to their columns, and at its west end the loader's last write stage, which drives all sixteen A and B SRAMs
+   * - Gap between the A stack and the array
+     - 11.966
+     - The A links into the column-0 tiles
+   * - Write-back gap, between the result SRAMs and the array
+     - 20.016
+     - Write-back
+   * - Port strip, under the result SRAMs
+     - 30.216
+     - The south edge's ports and their buffers
+   * - Control strip, east of the array
+     - 34.008
+     - The sequencer, register block, divider and reset synchronizers
+
+Global routing left no overflow. Its tightest place was at 125% of what detailed routing can fill, at (194, 544) um, which lies at the east side of the feeder channel of column 1's B pair, and 3.7% of the die was above 100% (run top-5). Global placement spreads the top's own logic round the macros at a density of 0.55.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``ld_*``
+     - south
+     - M5
+     - x = 1.104 to 102.610, under the A stack
+   * - ``res_*``
+     - south
+     - M5
+     - x = 141.312 to 409.762, under the result pairs
+   * - ``clk``
+     - south
+     - M5
+     - x = 275.532, between the result pairs
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - x = 409.762 to 477.576
+   * - ``axil_*``, ``irq``
+     - east
+     - M4
+     - y = 135.312 to 460.680, beside the array
+
+The bits of each bus stand side by side in index order, pins keep at least two tracks apart and 5 um from the corners, and the west and north edges have no pins. Signals route on M2 to M7 and the clock on M4 to M7, and M8 and M9 are left to the power grid. The tile routes on M2 to M5.
+
+Power grid
+----------
+
+The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-5). The budget for static drop is 3% of a rail, of which the top takes 2.5% (17.5 mV) and the tile 0.5% (3.5 mV). The tile's grid ends on M5 straps, which are its supply pins, and the top joins them from M6. The top's grid ends on M9, whose straps lie under the bumps.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+   * - Tile
+     - M1, M2 rails
+     - along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - Tile
+     - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 1.2
+   * - Top
+     - M1, M2 rails
+     - along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - Top
+     - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 10.8
+     - 2.7
+   * - Top
+     - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 10.8
+     - 2.7
+   * - Top
+     - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - 5.4
+   * - Top
+     - M8
+     - horizontal
+     - 1.6
+     - 3.4
+     - 10.0
+     - 2.5
+   * - Top
+     - M9, three straps a bump column
+     - vertical
+     - 1.8
+     - 3.3 within a column
+     - 40 a net
+     - 4.0, 9.1 and 14.2
+   * - Over each SRAM
+     - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 1.35
+   * - Over each tile
+     - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 3.636 from the halo's edge
+
+Each pitch holds one strap of each net, the spacing being that between them, and offsets count from the core's edge. The SRAM and tile grids cover each macro and a 1 um halo round it. The SRAM's M5 straps cross its M4 supply pins and join the top's M6. The cuts from M6 to M7 and from M8 to M9 stand at pitches of 0.078 um and 0.114 um, wider than the default, because the default breaks the via spacing rules of the kit's deck.
+
+M9 may be no wider than 2 um in the kit's deck, so each 12 um bump pad lies over three straps of 1.8 um. Their centres stand (12 - 1.8) / 2 = 5.1 um apart, which leaves gaps of 3.3 um. The grid generator drops a strap of such a group when its gap to the one before is 2 um or less (run top-4).
+
+The top's own M6 straps over each tile stand at 5.4 um, half the core pitch, placed so that one strap of each net crosses the tile's mid-height, where the drop analysis feeds each of the tile's M5 straps. They join the tile's M5 straps below and the core's M7 straps above. With the core's M6 alone, whose 10.8 um pitch does not divide the 84.336 um tile pitch, the crossings fell 0.5 to 5.7 um from those feed points, and the top dropped 4.09% on VDD and 4.23% on VSS (run top-4).
+
+Bumps
+~~~~~
+
+VDD and VSS bump columns alternate every 20 um, so each net's columns stand 40 um apart, and each column has a bump every 40 um. The bump file ``signoff/ktc_top.bumps.toml`` is written by ``scripts/bump_sources.py`` from the routed top's DEF. It finds every M9 strap of each net and feeds each strap, under each bump, at the bump's centre and 4.8 um to either side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VSS
+     - VDD
+   * - Column centres, x (um)
+     - 10.18 + 40k, k = 0 to 11
+     - 30.18 + 40k, k = 0 to 11
+   * - Bump rows, y (um)
+     - 20 + 40j, j = 0 to 13
+     - 20 + 40j, j = 0 to 13
+   * - Bumps a net
+     - 168
+     - 168
+   * - Straps a net
+     - 36
+     - 36
+   * - Feed points a net
+     - 1,512
+     - 1,512
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - Point
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Top, worst
+     - 1.95% (13.65 mV)
+     - 2.03% (14.21 mV)
+     - 2.5%
+     - top-5
+   * - Top, the tiles' feed points
+     - 9.6 to 13.3 mV
+     - 8.2 to 13.8 mV
+     -
+     - top-5
+   * - Tile
+     - 0.33% (2.32 mV)
+     - 0.34% (2.38 mV)
+     - 0.5%
+     - tile-4
+
+The top's drop analysis counts each tile at its own run's power (18.1 mW, run tile-3) and each SRAM at 8.0 mW, as if always active.
+
+Timing budgets
+--------------
+
+Both levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, on every clock with the same uncertainty and derates. A port budget is the time outside the level, counted from the mean clock arrival of the level's registers once the tree is built, and from the ideal clock before it. The time left inside is the period less the uncertainty and the budget.
+
+.. list-table:: Common settings
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - Clocks
+     - ``clk`` 900.9 ps in mission mode and 5,000 ps in shift mode, ``axil_clk`` 1,801.8 ps (``clk`` divided by two, mission mode only)
+   * - Uncertainty
+     - 27 ps for setup, 8 ps for hold
+   * - Derates
+     - 0.95 early and 1.05 late
+   * - SRAM derates
+     - 0.90 early and 1.10 late on the SRAM's own delays and checks
+   * - Boundary
+     - A ``BUFx4_ASAP7_75t_R`` drives every input, and every output drives 5 fF
+   * - Mode pins
+     - ``scan_en`` and ``test_mode`` low in mission mode and high in shift mode
+
+The SRAM has a typical view only, so its own delays get twice the margin of the other cells, and every path through it remains an estimate at SS and FF.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget, max / min (ps)
+     - Left inside (ps)
+   * - ``ld_valid``, ``ld_data``, ``ld_last``, ``res_ready`` in, ``ld_ready``, ``res_valid``, ``res_data``, ``res_last`` out
+     - ``clk``
+     - 430 / 0
+     - 443.9
+   * - ``axil_phase`` out
+     - ``clk``
+     - 430 / 0
+     - 443.9
+   * - AXI4-Lite inputs and outputs
+     - ``axil_clk``
+     - 720 / 0
+     - 1,054.8
+   * - ``irq`` out
+     - ``axil_clk``
+     - 320 / 0
+     - 1,454.8
+   * - ``scan_in``, ``scan_out`` in mission mode
+     - none
+     - at most 900.9 from or to the port, clock latency left out, no hold check
+     -
+   * - ``rst_n``, ``axil_rst_n`` in mission mode
+     - none
+     - at most 450 to the synchronizers, no hold check
+     -
+   * - Every port but the resets, in shift mode
+     - ``clk``
+     - 2,000 / 0
+     - 2,973
+   * - ``rst_n``, ``axil_rst_n`` in shift mode
+     - none
+     - at most 3,000, no hold check
+     -
+
+The load and result ports face the NoC router two partitions away. ``axil_phase`` is launched by ``clk`` and has the budget of the other ``clk`` ports, because it can't meet 720 ps in a ``clk`` cycle. The scan ports carry no data in mission mode, so there they are only bounded to one cycle of wire and logic, and the bound leaves out clock latency because the chain ends sit up to a whole tile tree below the top's clock. In shift mode the tester takes 40% of the period on each side.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's budgets follow from the paths between tiles and from the top's registers beside each tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget, max / min (ps)
+     - Left inside (ps)
+   * - ``a_*``, ``b_*``, ``acc_*``
+     - mission
+     - 550 / 50 in, 550 / 0 out
+     - 323.9
+   * - ``rst_n``, ``tile_*``, ``scan_*``
+     - mission
+     - 450 / 50 in, 450 / 0 out
+     - 423.9
+   * - Every port
+     - shift
+     - 2,000 / 50 in, 2,000 / 0 out
+     - 2,973
+
+A path from tile to tile is a register, the injection XOR and a port buffer, a channel of at most 12 um, and the next tile's port buffer and register. At SS the register, XOR and buffer take about 130 ps (55, 30 and 47 ps), and the tile's own wire to a far edge up to 80 ps more. With 550 ps outside, each tile keeps 323.9 ps inside, and the channel gets 873.9 - 2 x 323.9 = 226.1 ps. The earliest input is a neighbour's clock-to-output with its port buffer at FF, about 56 ps, taken as 50 ps. The control inputs come from registers of the top beside the tile, which are clocked ahead of the tile's tree, so 450 ps outside leaves 423.9 ps for the reset's fan-out. In shift mode the tile takes the top's 2,000 ps, because its chains join those of its neighbours.
+
+The tile's timing views are written from its routed layout and propagated tree, each corner in a session of its own, from the mission constraints without the port drivers, so that the top's own drivers stand in for them.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (ps)
+     - Hold (ps)
+   * - Tile
+     - 10
+     - 5
+   * - Top
+     - 10
+     - 15
+
+The top's larger hold margin covers the tile's views, whose hold figures leave out the 5% derate on the tile's own tree and paths. The last design repair of the tile, after global routing, keeps a 15% slew margin for the extracted wires (run tile-3).
