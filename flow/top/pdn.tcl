@@ -11,12 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # M1 and M2 rails follow the rows and M5 straps lift them to the mesh. M6 and M7
 # straps spread the supply across the die and join the tiles' M5 straps from above.
+# The M5 straps stand at half the M6 pitch because the core straps stop at every
+# macro's halo, and at 10.8 um the rows beside an SRAM or a tile hung up to 10 um
+# past the last strap, which doubled their drop.
 # M8 and M9 carry only power: each group of M9 straps lies under a column of bumps of
 # its own net, VDD and VSS columns in turn.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
