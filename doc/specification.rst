@@ -582,7 +582,7 @@ The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-5). 
      - vertical
      - 0.12
      - 0.072
-     - 10.8
+     - 5.4
      - 2.7
    * - Top
      - M6
@@ -632,6 +632,8 @@ Each pitch holds one strap of each net, the spacing being that between them, and
 M9 may be no wider than 2 um in the kit's deck, so each 12 um bump pad lies over three straps of 1.8 um. Their centres stand (12 - 1.8) / 2 = 5.1 um apart, which leaves gaps of 3.3 um. The grid generator drops a strap of such a group when its gap to the one before is 2 um or less (run top-4).
 
 The top's own M6 straps over each tile stand at 5.4 um, half the core pitch, placed so that one strap of each net crosses the tile's mid-height, where the drop analysis feeds each of the tile's M5 straps. They join the tile's M5 straps below and the core's M7 straps above. With the core's M6 alone, whose 10.8 um pitch does not divide the 84.336 um tile pitch, the crossings fell 0.5 to 5.7 um from those feed points, and the top dropped 4.09% on VDD and 4.23% on VSS (run top-4).
+
+The core's M5 straps stand at 5.4 um, half the pitch of M6 and M7, because every core strap stops at a macro's halo. At 10.8 um the rows beside an SRAM or a tile ran on for up to 10.3 um past the last strap on their M1 and M2 rails, fed from one side, and the top's own cells there dropped 13.7 mV. At 5.4 um the same places drop 5 to 6 mV (run top-6).
 
 Bumps
 ~~~~~
