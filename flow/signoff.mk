@@ -1,26 +1,40 @@
 # Sign-off: every level rebuilt to GDS, the sign-off command at each level, tile
-# first, then the project's own checks. Each part runs even when one before it
-# fails, and the last line lists every failure, which is the next work.
+# first, then the project's own checks and the hand-off views. Each part runs even
+# when one before it fails, and the last line lists every failure, which is the next
+# work.
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+# --record for a closure run, --release --record for a release
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = tile-check top-scan-check hierarchy-check slvt-check idle-power-check reset-check
 
 .PHONY: signoff signoff-layouts own-checks
 
 signoff-layouts: tile top-views top-final top-route-picture
 
+# The own checks read only the layouts, so they run beside the top's sign-off run,
+# one after another, each into its own log.
 signoff: signoff-layouts
 	failed=""; \
-	for level in ktc_tile ktc_top; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level \
-	    | tee $(BUILD_DIR)/signoff_$$level.log || failed="$$failed $$level"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: own check $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	echo "signoff: ktc_tile"; \
+	signoff run signoff/ktc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ktc_tile \
+	  | tee $(BUILD_DIR)/signoff_ktc_tile.log || failed="$$failed ktc_tile"; \
+	echo "signoff: ktc_top, with the own checks beside it"; \
+	rm -f $(BUILD_DIR)/own_failed.txt; \
+	( for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/own_$$check.log 2>&1; then \
+	      echo "signoff: own check $$check passed"; \
+	    else \
+	      echo "signoff: own check $$check failed, see $(BUILD_DIR)/own_$$check.log"; echo $$check >> $(BUILD_DIR)/own_failed.txt; \
+	    fi; \
+	  done ) & own=$$!; \
+	signoff run signoff/ktc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ktc_top \
+	  | tee $(BUILD_DIR)/signoff_ktc_top.log || failed="$$failed ktc_top"; \
+	wait $$own; \
+	[ ! -s $(BUILD_DIR)/own_failed.txt ] || failed="$$failed $$(tr '\n' ' ' < $(BUILD_DIR)/own_failed.txt)"; \
+	echo "signoff: hand-off views"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	for level in ktc_tile ktc_top; do \
 	  echo "signoff: $$level: $$(tail -n 1 $(BUILD_DIR)/signoff_$$level.log)"; \
 	done; \
