@@ -27,6 +27,7 @@ class Product:
     b: list
     safe: bool = False
     injection: m.Injection = field(default_factory=m.Injection)
+    link: m.LinkFault = field(default_factory=m.LinkFault)
     outputs: dict = field(default_factory=dict)
     registers: dict = field(default_factory=dict)
 
@@ -317,12 +318,50 @@ def directed():
             integer_product(604, m.E5M2, 8)]
 
 
+def links():
+    """Link faults for the white-box bench, each product alone or in sequence with the next: a B
+    link into tile (2,2), the chain into tile (2,1), and the chain into tile (3,2) on the last
+    output pair only."""
+    clean = random_product(700)
+
+    def faulty(seed, safe, link, **registers):
+        product = random_product(seed, safe=safe)
+        product.link = link
+        product.registers = registers
+        return product
+
+    b_normal = faulty(701, False, m.LinkFault(m.LINK_B, 2, 2, 0b1), fault_tiles=0, link_tiles=0x4400,
+                      fault_counts=0, irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    b_safe = faulty(702, True, m.LinkFault(m.LINK_B, 2, 2, 0b1), fault_tiles=0, link_tiles=0x4400,
+                    fault_counts=0x00000101, irq=m.IRQ_DONE | m.IRQ_TRANSIENT, last_product=0b011)
+    chain_normal = faulty(703, False, m.LinkFault(m.LINK_CHAIN, 2, 1, 0b1), fault_tiles=0, link_tiles=0x0200,
+                          fault_counts=0, irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    chain_safe = faulty(704, True, m.LinkFault(m.LINK_CHAIN, 2, 1, 0b10), fault_tiles=0, link_tiles=0x0200,
+                        fault_counts=0x00000101, irq=m.IRQ_DONE | m.IRQ_TRANSIENT, last_product=0b011)
+    late_normal = faulty(705, False, m.LinkFault(m.LINK_CHAIN, 3, 2, 0b1, True), fault_tiles=0,
+                         link_tiles=0x4000, fault_counts=0, irq=m.IRQ_DONE | m.IRQ_LINK, last_product=0b100)
+    late_safe = faulty(706, True, m.LinkFault(m.LINK_CHAIN, 3, 2, 0b10, True), fault_tiles=0, link_tiles=0x4000,
+                       fault_counts=0x00000101, irq=m.IRQ_DONE | m.IRQ_TRANSIENT, last_product=0b011)
+
+    for i in range(16):
+        for j in range(16):
+            for r in (2, 3):
+                b_normal.outputs[(16 * r + i, 32 + j)] = m.FP32_NAN
+            for r in (0, 1):
+                chain_normal.outputs[(16 * r + i, 16 + j)] = m.FP32_NAN
+    for r in range(3):
+        for t in range(2):
+            late_normal.outputs[(16 * r + 15, 46 + t)] = m.FP32_NAN
+    return [clean, b_normal, b_safe, chain_normal, chain_safe, late_normal, late_safe]
+
+
 CASES = {
     "workload": workload,
     "formats": formats,
     "faults_permanent": faults_permanent,
     "faults_mixed": faults_mixed,
     "directed": directed,
+    "links": links,
 }
 
 
@@ -362,13 +401,13 @@ def generate(name, pool, out_dir):
 
     load_words, result_words, product_words = [], [], []
     for index, (product, words, results) in enumerate(zip(products, loads, goldens)):
-        outcome = m.run_product(results, product.safe, product.injection)
+        outcome = m.run_product(results, product.safe, product.injection, product.link)
         check(name, index, product, outcome)
         load_words += words
         result_words += m.drain_words(outcome.results)
         ctrl = m.ctrl_value(product.fmt, product.safe)
         count = len(products) if index == 0 else 0
-        product_words.append(m.product_line(ctrl, product.injection.value, outcome, count))
+        product_words.append(m.product_line(ctrl, product.injection.value, outcome, count, product.link.value))
 
     folder = os.path.join(out_dir, name)
     os.makedirs(folder, exist_ok=True)

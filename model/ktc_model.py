@@ -401,6 +401,55 @@ def tile_bit(row, column):
     return 1 << (4 * row + column)
 
 
+LINK_B = 1
+LINK_CHAIN = 2
+
+
+@dataclass
+class LinkFault:
+    """One bit inverted on the link into tile (row, column): B words from the tile to the north,
+    or result chain entries. It acts in pass n of the product when bit n of passes is set (reruns
+    count on from the safe passes), and on the last output pair alone with last_pair. An inverted
+    bit arrives with the parity of the word it came from, so the tile flags it."""
+    kind: int = 0
+    row: int = 1
+    column: int = 0
+    passes: int = 0
+    last_pair: bool = False
+
+    @property
+    def value(self):
+        """Descriptor for the product lines: kind, row, column, passes and last_pair."""
+        if self.kind == 0:
+            return 0
+        return ((self.kind & 3) | (self.row & 3) << 2 | (self.column & 3) << 4
+                | (self.passes & 0xFF) << 6 | int(self.last_pair) << 14)
+
+    def acts(self, pass_index):
+        return self.kind != 0 and (self.passes >> pass_index) & 1 == 1
+
+    def flags(self, pass_index, r, c, i, j):
+        """Whether result (i, j) of tile (r, c) carries the link-error flag."""
+        if not self.acts(pass_index) or c != self.column:
+            return False
+        if self.last_pair and (i != 15 or j // 2 != 7):
+            return False
+        # A B word goes on south with its parity, so every tile below fails the check. A chain
+        # entry is flagged and its parity made again at the tile that finds it, and carries the
+        # results of the tiles above.
+        if self.kind == LINK_B:
+            return r >= self.row
+        return r < self.row
+
+    def tiles(self):
+        """Tiles whose inputs fail the parity check"""
+        if self.kind == LINK_B:
+            return sum(tile_bit(r, self.column) for r in range(self.row, 4))
+        if self.kind == LINK_CHAIN:
+            return tile_bit(self.row, self.column)
+        return 0
+
+
 @dataclass
 class Outcome:
     results: list
@@ -433,9 +482,10 @@ class Outcome:
 class Passes:
     """What every tile delivers in the passes of one product."""
 
-    def __init__(self, golden, injection):
+    def __init__(self, golden, injection, link=None):
         self.golden = golden
         self.injection = injection or Injection()
+        self.link = link or LinkFault()
         self.count = 0
         self.link_tiles = 0
 
@@ -443,6 +493,8 @@ class Passes:
         """Begin a pass: whether the injection acts in it."""
         injection = self.injection
         active = injection.kind != 0 and (not injection.once or self.count == 0)
+        if self.link.acts(self.count):
+            self.link_tiles |= self.link.tiles()
         self.count += 1
         if active and injection.kind == KIND_A_WORD:
             for r in range(4):
@@ -471,6 +523,13 @@ class Passes:
         flagged = self.link_fault(r, c)
         return (value, flagged)
 
+    def deliver(self, active, r, c, row, column):
+        """One result of tile (r, c) with the link fault of the current pass applied."""
+        delivered = self.result(active, r, c, row, column)
+        if delivered is not None and self.link.flags(self.count - 1, r, c, row % 16, column % 16):
+            return (delivered[0], True)
+        return delivered
+
 
 def quarter_outputs(r, quarter):
     for i in range(16):
@@ -478,14 +537,14 @@ def quarter_outputs(r, quarter):
             yield 16 * r + i, 16 * quarter + j
 
 
-def run_normal(golden, injection):
-    passes = Passes(golden, injection)
+def run_normal(golden, injection, link=None):
+    passes = Passes(golden, injection, link)
     outcome = Outcome(results=[[0] * COLUMNS for _ in range(ROWS)])
     active = passes.start()
     for r in range(4):
         for c in range(4):
             for row, column in quarter_outputs(r, c):
-                delivered = passes.result(active, r, c, row, column)
+                delivered = passes.deliver(active, r, c, row, column)
                 if delivered is None or delivered[1]:
                     outcome.results[row][column] = FP32_NAN
                     outcome.faulty = True
@@ -509,8 +568,8 @@ def vote(delivered):
     return None, []
 
 
-def run_safe(golden, injection):
-    passes = Passes(golden, injection)
+def run_safe(golden, injection, link=None):
+    passes = Passes(golden, injection, link)
     outcome = Outcome(results=[[0] * COLUMNS for _ in range(ROWS)], safe=True)
 
     # Run the two safe passes and compare the twins
@@ -521,8 +580,8 @@ def run_safe(golden, injection):
         for r in range(4):
             for first, quarter in ((0, half), (2, 2 + half)):
                 for row, column in quarter_outputs(r, quarter):
-                    one = passes.result(active, r, first, row, column)
-                    two = passes.result(active, r, first + 1, row, column)
+                    one = passes.deliver(active, r, first, row, column)
+                    two = passes.deliver(active, r, first + 1, row, column)
                     if one is None and two is None:
                         raise NotImplementedError("both twins dropped: no result is defined")
                     if one is None or two is None or one[1] or two[1] or one[0] != two[0]:
@@ -542,7 +601,7 @@ def run_safe(golden, injection):
             active = passes.start()
             for r in range(4):
                 for row, column in quarter_outputs(r, quarter):
-                    delivered = [passes.result(active, r, c, row, column) for c in range(4)]
+                    delivered = [passes.deliver(active, r, c, row, column) for c in range(4)]
                     value, odd = vote(delivered)
                     if value is None:
                         no_majority = True
@@ -567,11 +626,11 @@ def run_safe(golden, injection):
     return outcome
 
 
-def run_product(golden, safe, injection=None):
+def run_product(golden, safe, injection=None, link=None):
     """Written results and register effects of one product computed alone."""
     if safe:
-        return run_safe(golden, injection)
-    return run_normal(golden, injection)
+        return run_safe(golden, injection, link)
+    return run_normal(golden, injection, link)
 
 
 # Hex files
@@ -580,9 +639,10 @@ def hex_word(word):
     return format(word & ((1 << WORD_BITS) - 1), "064x")
 
 
-def product_line(ctrl, inject, outcome, count):
+def product_line(ctrl, inject, outcome, count, link=0):
+    """The last field holds the case's product count (first line only) and the link descriptor."""
     fields = [ctrl, inject, outcome.fault_tiles, outcome.link_tiles, outcome.fault_counts,
-              outcome.irq, outcome.last_product, count]
+              outcome.irq, outcome.last_product, count | link << 16]
     word = 0
     for f, value in enumerate(fields):
         word |= (value & 0xFFFFFFFF) << (32 * f)

@@ -231,6 +231,61 @@ def test_faults():
     assert thrice.link_tiles == 0x00A0
 
 
+def block(outcome, r, c):
+    return [outcome.results[16 * r + i][16 * c + j] for i in range(16) for j in range(16)]
+
+
+def test_link_faults():
+    nan_block = [m.FP32_NAN] * 256
+
+    # a B link into tile (2,2): both tiles below flag every result in normal mode
+    b_link = m.LinkFault(m.LINK_B, 2, 2, 0b1)
+    normal = m.run_product(GOLDEN, False, link=b_link)
+    assert normal.link_tiles == 0x4400 and normal.irq == m.IRQ_DONE | m.IRQ_LINK
+    assert normal.last_product == 0b100 and normal.fault_counts == 0 and normal.fault_tiles == 0
+    assert block(normal, 2, 2) == nan_block and block(normal, 3, 2) == nan_block
+    assert block(normal, 1, 2) == block(m.run_product(GOLDEN, False), 1, 2)
+    assert sum(row.count(m.FP32_NAN) for row in normal.results) == 512
+
+    # in the first safe pass only: half 0 is rerun clean, and no tile is odd
+    safe = m.run_product(GOLDEN, True, link=b_link)
+    assert safe.results == GOLDEN and safe.link_tiles == 0x4400 and safe.fault_tiles == 0
+    assert safe.fault_counts == 0x00000101 and safe.irq == m.IRQ_DONE | m.IRQ_TRANSIENT
+    assert safe.last_product == 0b011
+
+    # in every pass: the flagged tiles are left out of each vote and the other three agree
+    always = m.run_product(GOLDEN, True, link=m.LinkFault(m.LINK_B, 1, 0, 0xFF))
+    assert always.results == GOLDEN and always.link_tiles == 0x1110 and always.fault_tiles == 0
+    assert always.fault_counts == 0x00000202
+
+    # the chain into tile (2,1) carries the results of tiles (0,1) and (1,1), and only (2,1) reports
+    chain = m.LinkFault(m.LINK_CHAIN, 2, 1, 0b1)
+    normal = m.run_product(GOLDEN, False, link=chain)
+    assert normal.link_tiles == 0x0200 and normal.irq == m.IRQ_DONE | m.IRQ_LINK
+    assert block(normal, 0, 1) == nan_block and block(normal, 1, 1) == nan_block
+    assert sum(row.count(m.FP32_NAN) for row in normal.results) == 512
+
+    # in the second safe pass: half 1 is rerun
+    safe = m.run_product(GOLDEN, True, link=m.LinkFault(m.LINK_CHAIN, 2, 1, 0b10))
+    assert safe.results == GOLDEN and safe.link_tiles == 0x0200 and safe.fault_counts == 0x00000101
+
+    # a pass that the fault misses leaves the product clean
+    missed = m.run_product(GOLDEN, False, link=m.LinkFault(m.LINK_CHAIN, 2, 1, 0b10))
+    assert missed.results == GOLDEN and missed.link_tiles == 0 and missed.irq == m.IRQ_DONE
+
+    # the last output pair alone
+    late = m.LinkFault(m.LINK_CHAIN, 3, 2, 0b1, True)
+    normal = m.run_product(GOLDEN, False, link=late)
+    flagged = [(16 * r + 15, 32 + 14 + t) for r in range(3) for t in range(2)]
+    assert all(normal.results[row][column] == m.FP32_NAN for row, column in flagged)
+    assert sum(row.count(m.FP32_NAN) for row in normal.results) == 6
+    assert normal.link_tiles == 0x4000 and normal.last_product == 0b100
+    safe = m.run_product(GOLDEN, True, link=m.LinkFault(m.LINK_CHAIN, 3, 2, 0b10, True))
+    assert safe.results == GOLDEN and safe.fault_counts == 0x00000101 and safe.link_tiles == 0x4000
+
+    assert m.LinkFault(m.LINK_CHAIN, 3, 2, 0b10, True).value == 0x40AE
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":
