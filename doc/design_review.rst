@@ -43,8 +43,8 @@ First review
    * - A stuck bit in a tile's A register reaches every tile east of it, so twins agree on a wrong value
      - serious
      - Even parity per byte on A words with their step control, B words and the result chain, checked at every tile input
-     - Bench run ``faults_mixed`` (A-word faults, detected and recorded at the right tile). B-word and chain parity faults are driven at the tile's own ports by the tile port bench (``tb/ktc_tile_port_tb.sv``), which checks the link-fault output, the link-error flag and the remade chain parity, and catches the chain-parity mutant that the top-level bench left (run function-2). They have no injection kind, so no top-level run records them in ``LINK_TILES``; the recording path is the one that the A-word runs check.
-     - covered at the tile, open at the top
+     - Bench run ``faults_mixed`` (A-word faults, detected and recorded at the right tile). B-word and chain parity faults are driven at the tile's own ports by the tile port bench (``tb/ktc_tile_port_tb.sv``), which checks the link-fault output, the link-error flag and the remade chain parity, and catches the chain-parity mutant that the top-level bench left (run function-2). At the top, the link bench (``tb/ktc_link_tb.sv``) inverts one bit of the B link into tile (2,2) in run ``link_b`` and of the result chain into tile (2,1) in run ``link_chain``, first in a normal and then in a safe product, and checks the NaN outputs with ``LINK``, the rerun with its transient outcome, ``LINK_TILES`` and a clean product after them. It forces the top's wires into the tile ports, which neither the design's own bench (held to the ports) nor the sign-off command's mutant and gate-level simulations (flattened, without those names) can reach, so only ``tools/run_bench.sh`` runs it.
+     - covered by the link bench
    * - Rerunning a whole half on other pairings can blame a healthy tile or find no outcome
      - serious
      - Each quarter of the half is rerun on all four columns and voted. No majority marks the product uncorrectable.
@@ -53,8 +53,8 @@ First review
    * - A mismatch found after the next product started has no operands or settings left for its rerun
      - serious
      - A half is released only after its last comparison and any rerun. Settings stay with the half, reruns follow the pass in progress, and results drain in product order.
-     - Bench run ``workload`` reuses both halves back to back. A fault found only in the last output pair is not yet injected, because injection acts on whole passes.
-     - open
+     - Bench run ``workload`` reuses both halves back to back. Link bench run ``late_pair`` inverts a chain bit in the last output pair of a normal product and of a safe product's second pass, with a clean product loaded back to back after them. The safe product's mismatch is counted while the clean product computes, its half is rerun after that pass, and all three products drain bit-exact with their own register outcomes.
+     - covered by the link bench
    * - Holding the divider during ``rst_n`` stops ``axil_clk``
      - minor
      - The specification states that the register block is reset at the first two ``axil_clk`` edges after the divider restarts.
@@ -160,6 +160,6 @@ These cases were found by the runs and checks of the first pass through routing 
      - covered
    * - A tile clock gate whose test enable is stuck high leaves no trace at any port, since an ungated tile takes in only idle words with good parity
      - minor
-     - None in the RTL. Only power shows it, as tile clock power in the idle window of ``make idle-power-check``, which was not tried with such a gate.
-     - A surviving mutant of the sign-off command's draw at the top
-     - open
+     - None in the RTL
+     - The white-box bench (``tb/ktc_white_box_tb.sv``) binds a probe into every tile's root clock gate cell and fails when a gate is enabled or passes a clock edge in an idle stretch with ``scan_en`` low. Its ``workload`` run holds a stretch of 256 cycles before the first product and another after the last drain. The sign-off command runs it as an extra bench for coverage and mutants, where it catches mutant 18 of the top's draw.
+     - covered

@@ -67,5 +67,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# White-box bench: a probe bound into every tile's root clock gate cell, which the design's own
+# bench, kept to the ports, can't see
+[[extra_bench]]
+top = "ktc_white_box_tb"
+files = ["tb/ktc_axil_master.sv", "tb/ktc_load_driver.sv", "tb/ktc_result_monitor.sv", "tb/ktc_tb.sv",
+         "tb/ktc_white_box_tb.sv"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"

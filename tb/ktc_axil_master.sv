@@ -155,6 +155,7 @@ module ktc_axil_master (
     bready = (b_wait == 0);
     while (!abort) begin
       axil_step();
+      if (abort) break;
       count++;
       if (s_bvalid === 1'b1) begin
         if (bready) break;
@@ -213,6 +214,7 @@ module ktc_axil_master (
     rready = (r_wait == 0);
     while (!abort) begin
       axil_step();
+      if (abort) break;
       count++;
       if (s_rvalid === 1'b1) begin
         if (rready) break;

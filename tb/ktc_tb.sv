@@ -385,7 +385,7 @@ module ktc_tb;
       return;
     end
     $readmemh({folder, "product.hex"}, lines);
-    count = lines[0][255:224];
+    count = lines[0][239:224];
     if (count < 1 || count > CASE_PRODUCTS || info_fill + count > INFO_LINES || case_count == CASES) begin
       fail($sformatf("case %s: %0d products can't be taken", name, count));
       return;
@@ -427,10 +427,17 @@ module ktc_tb;
     return ctrl[2];
   endfunction
 
+  // Link fault of a product: [1:0] kind (1 B word, 2 result chain), [3:2] and [5:4] row and column
+  // of the tile whose input link it is, [13:6] passes of the product, [14] last output pair only
+  function automatic logic [15:0] link_of(int c, int p);
+    logic [31:0] last = field(c, p, 7);
+    return last[31:16];
+  endfunction
+
   // A product that needs no fault handling: no injection and nothing expected but DONE
   function automatic bit is_clean(int c, int p);
     return field(c, p, 1) == 0 && field(c, p, 2) == 0 && field(c, p, 3) == 0 && field(c, p, 4) == 0 &&
-           field(c, p, 5) == 32'(DONE) && field(c, p, 6) == 32'(is_safe(c, p));
+           field(c, p, 5) == 32'(DONE) && field(c, p, 6) == 32'(is_safe(c, p)) && link_of(c, p) == 0;
   endfunction
 
   // First clean product of case c with the given CTRL value, or -1
@@ -506,6 +513,63 @@ module ktc_tb;
       fail($sformatf("%s: STATUS %s, half %0d should hold format %0d safe %0d", what, hex(status), h, ctrl[1:0], ctrl[2]));
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // white-box requests
+
+  // The white-box bench (tb/ktc_white_box_tb.sv) sets white_box and probes the tile clock gates in
+  // the idle stretches, and the link bench (tb/ktc_link_tb.sv), which holds it, sets link_bench and
+  // forces the armed links. This bench alone never reaches inside the design.
+  bit white_box = 0;
+  bit link_bench = 0;
+  bit gate_idle = 0;
+  bit link_armed = 0;
+  int link_kind = 0;
+  int link_row = 0;
+  int link_column = 0;
+  int link_bit = 0;
+  logic [7:0] link_passes = 0;
+  bit link_last_pair = 0;
+  int link_forced = 0;
+
+  // Invert one bit on the link of a product's fault in the given passes, counted from now on
+  task automatic arm_link(input logic [15:0] link, input logic [7:0] passes, input string what);
+    if (!link_bench) begin
+      fail($sformatf("%s: a link fault needs the link bench", what));
+      return;
+    end
+    link_kind = link[1:0];
+    link_row = link[3:2];
+    link_column = link[5:4];
+    link_passes = passes;
+    link_last_pair = link[14];
+    link_bit = link_kind == 1 ? $urandom_range(255, 0) : $urandom_range(31, 0);
+    link_forced = 0;
+    link_armed = 1;
+    $display("[%0d] %s: bit %0d of the %s into tile (%0d,%0d) inverted in passes %08b%s", edge_count, what,
+             link_bit, string'(link_kind == 1 ? "B link" : "result chain"), link_row, link_column, passes,
+             string'(link_last_pair ? ", last output pair only" : ""));
+  endtask
+
+  // Each pass carries 4,096 B words and 256 results of each tile above a chain link, two of them
+  // in the last pair
+  task automatic disarm_link(input logic [15:0] link, input logic [7:0] passes, input string what);
+    int each = link[1:0] == 1 ? (link[14] ? 32 : 4096) : (link[14] ? 2 : 256) * int'(link[3:2]);
+    link_armed = 0;
+    step(2);
+    if (link_forced != each * $countones(passes))
+      fail($sformatf("%s: the link fault inverted %0d words or entries, expected %0d", what, link_forced,
+                     each * $countones(passes)));
+  endtask
+
+  // Find a product of the links case by its fault; -1 if there is none
+  function automatic int find_link(int c, int kind, bit safe, bit last_pair);
+    for (int p = 0; p < case_products[c]; p++) begin
+      logic [15:0] link = link_of(c, p);
+      if (link[1:0] == 2'(kind) && is_safe(c, p) == safe && link[14] == last_pair) return p;
+    end
+    return -1;
+  endfunction
+
   // Load one product alone, wait for its drain, then check and clear the fault registers
   task automatic product_alone(input int c, input int p);
     logic [31:0] f [8];
@@ -513,6 +577,7 @@ module ktc_tb;
     logic [5:0] status;
     logic [31:0] mask;
     logic [3:0] strb;
+    logic [15:0] link = link_of(c, p);
     int number = core_products;
     int total = monitor.products_done + 1;
     string what = $sformatf("case %s product %0d", case_names[c], p);
@@ -521,8 +586,10 @@ module ktc_tb;
     reg_write(CTRL, f[0]);
     reg_write(INJECT, f[1]);
     reg_write(IRQ_ENABLE, {26'b0, enable});
+    if (link != 0) arm_link(link, link[13:6], what);
     send_product(c, p);
     wait_drained(total, what);
+    if (link != 0) disarm_link(link, link[13:6], what);
     step(16);
 
     reg_expect(FAULT_TILES, f[2], {what, ", FAULT_TILES"});
@@ -640,6 +707,7 @@ module ktc_tb;
     read_case("workload", c);
     if (c < 0) return;
     n = case_products[c];
+    if (white_box) probe_idle_gates();
     for (int p = 0; p < n; p++) begin
       if (field(c, p, 0) !== ctrl_value) reg_write(CTRL, field(c, p, 0));
       send_product(c, p);
@@ -673,6 +741,17 @@ module ktc_tb;
     reg_expect(PRODUCTS, n, "workload, PRODUCTS");
     flags = field(c, n - 1, 6);
     reg_expect(LAST_PRODUCT, {13'b0, flags[2:0], 16'(n - 1)}, "workload, LAST_PRODUCT");
+    if (white_box) probe_idle_gates();
+  endtask
+
+  // Idle stretch with no work queued, in which the white-box bench requires every tile's root clock
+  // gate to stay closed
+  task automatic probe_idle_gates();
+    $display("[%0d] idle stretch for the tile clock gates, scan_en %b", edge_count, scan_en);
+    gate_idle = 1;
+    step(256);
+    gate_idle = 0;
+    step(1);
   endtask
 
   // Every product of a case alone, with its registers
@@ -1239,21 +1318,43 @@ module ktc_tb;
     $display("[%0d] rst_n during a drain checked", edge_count);
   endtask
 
-  // The core reset in each cycle of a write: the divider stops and the write completes after it
+  // The core reset in each cycle of a write. The port reset ends the write: once its address and
+  // data have both been accepted the register has changed and no response comes, a write with one
+  // channel accepted is dropped without effect, and a write with neither accepted is still offered
+  // and completes after the reset.
   task automatic resets_core_transfer();
-    for (int offset = 0; offset < 6; offset++) begin
+    int outcomes [3] = '{0, 0, 0};
+    for (int offset = 0; offset < 14; offset++) begin
       logic [31:0] value = 32'(offset + 1) | 32'h20;
+      logic [31:0] old;
+      logic [1:0] resp;
+      bit done;
+      int accepted;
+      reg_read(IRQ_ENABLE, old);
+
+      // channels accepted on one edge first, then on random edges
+      master.jitter = offset < 6 ? 0 : 3;
       fork
-        reg_write(IRQ_ENABLE, value);
+        master.write(IRQ_ENABLE, value, 4'hF, resp, done);
         begin
-          step(offset);
+          step(offset < 6 ? offset : 2 * (offset - 6));
           assert_between_edges(1, 0);
+          accepted = int'(master.aw_edge >= 0) + int'(master.w_edge >= 0);
+
+          // drop a write that the reset has ended, as no response will come
+          if (accepted > 0) master.abort = 1;
           release_after(CORE_RESET_CYCLES, 1, 0);
+          master.abort = 0;
         end
       join
-      reg_expect(IRQ_ENABLE, value, "write across rst_n");
+      if (accepted == 0 && (!done || resp !== OKAY))
+        fail($sformatf("write offered across rst_n: done %b, BRESP %b", done, resp));
+      reg_expect(IRQ_ENABLE, accepted == 1 ? old : value, $sformatf("write with %0d channels accepted at rst_n", accepted));
+      outcomes[accepted]++;
     end
-    $display("[%0d] rst_n in each cycle of a write checked", edge_count);
+    master.jitter = 0;
+    $display("[%0d] rst_n in each cycle of a write checked: %0d offered on, %0d with one channel and %0d with both accepted",
+             edge_count, outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // Both resets together while loading and writing
@@ -1590,6 +1691,122 @@ module ktc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // link faults between two tiles of a column, forced by the link bench
+
+  // A normal product with the fault in its pass, a safe one with the fault in one of its passes,
+  // then a clean product
+  task automatic run_links(input int kind);
+    int c;
+    int normal;
+    int safe;
+    int clean;
+    read_case("links", c);
+    if (c < 0) return;
+    normal = find_link(c, kind, 0, 0);
+    safe = find_link(c, kind, 1, 0);
+    clean = find_product(c, 0);
+    if (normal < 0 || safe < 0 || clean < 0) begin
+      fail($sformatf("links lacks a normal and a safe product with link kind %0d, or a clean one", kind));
+      return;
+    end
+    watchdog_edges = 90000;
+    loader.gap_percent = 4;
+    loader.junk = 1;
+    monitor.ready_percent = 85;
+    product_alone(c, normal);
+    product_alone(c, safe);
+    product_alone(c, clean);
+    probe_idle_gates();
+  endtask
+
+  // Check the fault registers once a product of a sequence has drained, then clear them
+  task automatic expect_faults(input int c, input int p, input int number, input string what);
+    logic [31:0] flags = field(c, p, 6);
+    reg_expect(FAULT_TILES, field(c, p, 2), {what, ", FAULT_TILES"});
+    reg_expect(LINK_TILES, field(c, p, 3), {what, ", LINK_TILES"});
+    reg_expect(FAULT_COUNTS, field(c, p, 4), {what, ", FAULT_COUNTS"});
+    reg_expect(IRQ_STATUS, field(c, p, 5), {what, ", IRQ_STATUS"});
+    reg_expect(LAST_PRODUCT, {13'b0, flags[2:0], 16'(number)}, {what, ", LAST_PRODUCT"});
+    clear_faults(what);
+    $display("[%0d] %s checked: IRQ_STATUS %02h LINK_TILES %04h FAULT_COUNTS %08h flags %0d", edge_count, what,
+             field(c, p, 5), field(c, p, 3), field(c, p, 4), flags);
+  endtask
+
+  // A normal product whose last output pair is faulty on a result chain link, a safe product whose
+  // second pass ends in a faulty last pair, and a clean product, loaded back to back. The safe
+  // product's mismatch is found while the clean product computes, so its rerun follows that pass.
+  task automatic run_late_pair();
+    string what = "late pair";
+    logic [31:0] data;
+    logic [15:0] link;
+    logic [15:0] safe_link;
+    logic [7:0] passes;
+    int c;
+    int normal;
+    int safe;
+    int clean;
+    int start;
+    int number;
+    int found;
+    read_case("links", c);
+    if (c < 0) return;
+    normal = find_link(c, 2, 0, 1);
+    safe = find_link(c, 2, 1, 1);
+    clean = find_product(c, 0);
+    if (normal < 0 || safe < 0 || clean < 0) begin
+      fail("links lacks a normal and a safe product faulty in the last pair, or a clean one");
+      return;
+    end
+    link = link_of(c, normal);
+    safe_link = link_of(c, safe);
+    if (safe_link[5:0] != link[5:0]) begin
+      fail("the late-pair products of links have their faults on different links");
+      return;
+    end
+
+    // passes counted from the normal product, which takes one
+    passes = link[13:6] | {safe_link[12:6], 1'b0};
+    watchdog_edges = 60000;
+    loader.gap_percent = 0;
+    loader.junk = 1;
+    monitor.ready_percent = 100;
+    start = monitor.products_done;
+    number = core_products;
+    reg_write(CTRL, field(c, normal, 0));
+    arm_link(link, passes, what);
+    send_product(c, normal);
+    reg_write(CTRL, field(c, safe, 0));
+    send_product(c, safe);
+    reg_write(CTRL, field(c, clean, 0));
+    send_product(c, clean);
+    $display("[%0d] %s: three products loaded back to back", edge_count, what);
+    wait_drained(start + 1, what);
+    expect_faults(c, normal, number, "late pair, normal product");
+
+    // the mismatch of the safe product's last pair comes while the clean product computes
+    found = edge_count;
+    do reg_read(FAULT_COUNTS, data); while (data[7:0] == 0 && edge_count - found < 20000);
+    if (data[7:0] == 0) fail($sformatf("%s: no mismatch counted for the safe product", what));
+    found = edge_count;
+    reg_read(STATUS, data);
+    $display("[%0d] %s: mismatch counted, STATUS %s", found, what, hex(data));
+    if (data[8 * (number % 2) +: 2] !== 2'd3)
+      fail($sformatf("%s: the safe product's late mismatch is counted with STATUS %s, where half %0d should compute the next product",
+                     what, hex(data), number % 2));
+
+    wait_drained(start + 2, what);
+    monitor.hold = 1;
+    expect_faults(c, safe, number + 1, "late pair, safe product");
+    monitor.hold = 0;
+    wait_drained(start + 3, what);
+    disarm_link(link, passes, what);
+    step(16);
+    expect_faults(c, clean, number + 2, "late pair, clean product after it");
+    reg_expect(PRODUCTS, monitor.products_done - products_base, {what, ", PRODUCTS"});
+    probe_idle_gates();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // main
 
   initial begin
@@ -1627,6 +1844,9 @@ module ktc_tb;
       "inject_passes": run_inject_passes();
       "load_buffer": run_load_buffer();
       "infinities": run_infinities();
+      "link_b": run_links(1);
+      "link_chain": run_links(2);
+      "late_pair": run_late_pair();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(32);
