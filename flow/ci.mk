@@ -10,7 +10,7 @@ CI_PART = $(ROOT)/scripts/ci_part.sh $(CI_OUT)/ci_times.txt
 CI_SIGNOFF_JOBS ?= 4
 CI_PARALLEL ?= 4
 
-.PHONY: ci ci-parts ci-model ci-function ci-function-top ci-function-tile ci-reset
+.PHONY: ci ci-parts ci-model ci-function ci-function-top ci-function-tile ci-links ci-reset
 .PHONY: ci-tile-flow ci-tile-layout ci-tile-equivalence ci-tile-early ci-tile-floorplan
 .PHONY: ci-top-flow ci-top-layout ci-top-equivalence ci-top-early ci-top-floorplan
 .PHONY: ci-flow ci-layout ci-equivalence ci-early ci-floorplan
@@ -29,7 +29,7 @@ ci:
 	  exit $$status
 	@echo "ci: every check ran"
 
-ci-parts: ci-model ci-function ci-reset ci-flow ci-layout ci-equivalence ci-early ci-floorplan
+ci-parts: ci-model ci-function ci-links ci-reset ci-flow ci-layout ci-equivalence ci-early ci-floorplan
 
 ci-flow: ci-tile-flow ci-top-flow
 ci-layout: ci-tile-layout ci-top-layout
@@ -49,6 +49,11 @@ ci-function-top:
 
 ci-function-tile:
 	$(CI_PART) function-tile signoff run signoff/ktc_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(CI_OUT)/ci_tile_function
+
+# The white-box runs: the clock gate probe and the link faults, which reach inside the
+# design and so stand in benches of their own. The sign-off command runs only the probe.
+ci-links:
+	$(CI_PART) links env BENCH_BUILD=$(BUILD_DIR)/bench BENCH_JOBS=4 tools/run_bench.sh --white-box
 
 # four-state reset check of the RTL, which needs no layout
 ci-reset:
