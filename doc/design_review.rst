@@ -148,11 +148,11 @@ These cases were found by the runs and checks of the first pass through routing 
      - The scan-port bounds leave out clock latency
      - ``make hierarchy-check`` (run top-3)
      - covered
-   * - ``irq`` and the AXI4-Lite responses are unknown through a power-on core reset, because ``rst_n`` stops ``axil_clk`` and the register block resets synchronously
-     - minor
-     - None in the RTL. The specification lets the register block keep its contents while it has no clock, so a system must ignore ``irq`` until ``axil_rst_n`` has been released for two ``axil_clk`` edges.
-     - ``make reset-check`` reports the first known cycle of each output
-     - open
+   * - ``irq`` and the AXI4-Lite responses are unknown through a power-on reset, because ``rst_n`` stops ``axil_clk`` and the register block resets synchronously, and a core reset alone leaves them at their old values. AXI4 requires ``BVALID`` and ``RVALID`` low during reset, and an unknown ``irq`` reaches the chip's interrupt controller before software runs.
+     - serious
+     - A port reset, the AND of both resets through a third synchronizer on ``axil_clk``, gates the five handshake outputs and ``irq`` (low at the assertion, without a clock) and resets the handshake state and the ``irq`` register at the edges it holds. Transfers are accepted only on the gated readies. Register contents follow ``axil_rst_n`` alone.
+     - ``make reset-check``: the handshakes and ``irq`` known and low at every ``clk`` edge of each reset alone, both from power-on and each in mid-write and mid-read, at the minimum lengths, and the first access after each. It fails on the RTL of ``c4072d4`` and passes on the fix. Bench run ``resets`` checks a write cut by ``rst_n``.
+     - covered
    * - Two tiles of one row that flip the same A-word bit cancel, so the tiles east of the second see no link fault, where the reference model marks every tile east of a flipping tile as faulty
      - minor
      - The specification states the case (a tile sees the fault when an odd number of selected tiles lie west of it in its row), and the model follows it
@@ -163,3 +163,14 @@ These cases were found by the runs and checks of the first pass through routing 
      - None in the RTL
      - The white-box bench (``tb/ktc_white_box_tb.sv``) binds a probe into every tile's root clock gate cell and fails when a gate is enabled or passes a clock edge in an idle stretch with ``scan_en`` low. Its ``workload`` run holds a stretch of 256 cycles before the first product and another after the last drain. The sign-off command runs it as an extra bench for coverage and mutants, where it catches mutant 18 of the top's draw.
      - covered
+   * - The top's own cells dropped 3 to 4 mV more once the tiles had M6 straps of their own (13.7 mV at an A feeder register, 13.8 mV at a clock buffer, 0.47 points from the top's 2.5% share)
+     - minor
+     - The core's M5 straps stop at each macro's halo, so at 10.8 um the rows beside an SRAM or a tile ran on for up to 10.3 um past the last strap. The tiles' own M6 grid also cut the core's M6 straps at each tile. The core's M5 straps now stand at 5.4 um.
+     - Run top-6: the ir check gives 6.3 mV in the feeder channel and 1.17% VDD, 0.99% VSS over the top, against 13.7 mV and 1.95% and 1.97% before. The closure run measures the final layout.
+     - covered
+   * - A buffer that the top's flow puts back at an input port after the last repair lay at the port and took ``res_ready``'s path to the drain to -3.2 ps
+     - serious
+     - The global-route stage repairs setup to 30 ps, hold repair keeps that margin, and both run again once ports are buffered again
+     - Run top-6: +41.3 ps setup in the flow's own report on the same sources
+     - covered
+

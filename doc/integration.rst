@@ -330,7 +330,7 @@ Hand-off views and corners
    * - GDS
      - The partition with the routed tile's GDS and the kit's cells. The SRAMs are empty cells, since the kit has no SRAM layout, and you merge their layouts.
    * - LEF
-     - The partition's abstract, with its outline, pins, obstructions and the M8 and M9 grid
+     - The partition's abstract, with its outline, pins, and supply pins on the M9 bump straps. It blocks M1 to M8 over the whole partition: M8 holds the partition's grid, which is not a pin, so your routing must not cross it.
    * - Liberty
      - The partition's timing model at SS and at FF, each corner written in a session of its own
    * - Netlists
@@ -357,18 +357,14 @@ Open items
 
    * - Case
      - What it means for you
-   * - ``irq`` and the AXI4-Lite responses are unknown through a power-on core reset, because ``rst_n`` stops ``axil_clk`` and the register block resets synchronously
-     - Ignore ``irq`` until ``axil_rst_n`` has been released for two ``axil_clk`` edges
-   * - A tile clock gate whose test enable is stuck high shows at no port (the top's surviving mutant 18)
-     - Only power shows it, as tile clock power while idle, which was not tried with such a gate
-   * - B-word and result-chain parity faults are checked at the tile's ports but have no injection kind at the top
-     - No top-level run records them in ``LINK_TILES``
-   * - A fault found only in the last output pair of a product is not injected, because injection acts on whole passes
-     - That release case has no test
    * - The split of the partition's 551.7 mW among tiles, SRAMs and the top's own cells
      - Not reconciled
-   * - The rise of the drop at the top's own cells from 10.3 mV and 11.1 mV (run top-4) to 13.65 mV and 14.21 mV (run top-5)
-     - Not analysed
+   * - The layout of this pass (port reset, 5.4 um M5 straps, 30 ps setup margin on the global routes) has not been through a whole sign-off run
+     - The figures of this guide are those of runs top-5 and tile-4, except where run top-6 is named
+   * - The constraints source the sign-off command's SDC helper, whose ``at_mean_arrival`` sets each port budget against the register nearest the mean clock arrival of the layout
+     - Read the partition's SDC where that helper is installed, or ask for constraints written out from the final layout
+   * - The link-fault runs and the clock gate probe reach inside the design, so they are not run on netlists
+     - Gate-level simulation covers the design's own bench only
    * - The flat timing of run top-3 left 25 endpoints unconstrained in mission mode and 28 in shift mode, among them ``axil_wdata[31:27]`` and the scan inputs of the column-0 tiles
      - Listed, not judged
    * - The hand-off set of ``make handoff``

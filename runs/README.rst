@@ -105,5 +105,32 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 64,532 cells
+   * - top-6a
+     - ``ktc_top``
+     - 5.4 um M5 straps on 5f942dc; routed, ir check alone (1.17% VDD, 0.99% VSS)
+     - +39.6 (routed, extracted)
+     - 0
+     - +30.9 / +11.7
+     - 0
+     - 0 router
+     - 64,032 cells
+   * - top-6b
+     - ``ktc_top``
+     - port reset and 5.4 um M5 straps (284e645); routed
+     - -3.2 (routed, extracted)
+     - -7.0
+     - +17.9 / +9.1
+     - 0
+     - 0 router
+     - 61,799 cells
+   * - top-6c
+     - ``ktc_top``
+     - 30 ps setup margin on the global routes (1f98233, same layout inputs to 02dcde0); routed
+     - +41.3 (routed, extracted)
+     - 0
+     - +18.4 / +10.4
+     - 0
+     - 0 router
+     - 62,069 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`function-1`, :doc:`function-2`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.

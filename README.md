@@ -12,7 +12,9 @@ The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top
 
 ## Targets and results
 
-Figures come from the runs named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`. Run top-5 is a clean build of commit `c9a706a`, whose RTL, tile and constraints are those of `c4072d4` and whose top power grid adds M6 straps over each tile. Run tile-4 is the tile's whole sign-off run, and run function-2 the top's function and gate-level checks, on commit `cddfdf2`, which adds the tile port bench and a bench case and changes no RTL, constraint or layout script; later commits change only documents and run records. The runs are described in [runs/](runs/README.rst).
+Figures come from the runs named, described in [runs/](runs/README.rst). Runs tile-3 and top-3 are clean builds of commit `c4072d4`, the RTL freeze. Run top-5 is a clean build of commit `c9a706a`, with the freeze's RTL and the top's M6 straps over each tile, and its whole sign-off run ended in SIGNOFF PASS. Run tile-4 is the tile's whole sign-off run on commit `cddfdf2`, which adds the tile port bench. Runs top-6 and function-3 are this pass's: the top with its new register-block reset, 5.4 um M5 straps and a 30 ps setup margin on the global routes (commit `1f98233` and after), and the benches of commit `02dcde0`. No whole sign-off run has judged this pass's sources yet (see State).
+
+Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile's Liberty abstract, as the top's timing does, and are estimates. The [integration guide](doc/integration.rst) says which views and corners each figure uses.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
@@ -20,30 +22,46 @@ Figures come from the runs named. Runs tile-3 and top-3 are clean builds of comm
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
 | Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
-| Setup at SS, top | 0 ps | +25.9 ps (sign-off), hold +22.3 SS / +8.8 FF; the flow's own report +27.5 ps, hold +23.0 SS / +8.9 FF | top-5 |
-| Setup and hold, flat across the hierarchy | 0 ps | setup +21 ps SS, hold +21 ps SS / +7 ps FF, both modes | top-5, `make hierarchy-check` |
-| Tile cells | about 19,000 (limit 57,000) | 21,276 synthesized, 24,084 routed | tile-3 |
-| Top's own cells | about 25,000 (limit 75,000) | 31,982 synthesized, 64,532 routed with scan, tree and hold cells | top-5 |
-| Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1) | tile-3, top-3 |
+| Setup at SS, top | 0 ps | +25.9 ps (sign-off, est.), hold +22.3 SS / +8.8 FF; this pass's layout +41.3 ps, hold +18.4 SS / +10.4 FF in the flow's own report (est.), not yet in sign-off | top-5, top-6 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +21 ps SS, hold +21 ps SS / +7 ps FF, both modes (est.) | top-5, `make hierarchy-check` |
+| Tile cells | about 19,000 (limit 57,000 synthesized) | 21,276 synthesized, 24,084 routed | tile-3 |
+| Top's own cells | about 25,000 (limit 75,000 synthesized) | 32,093 synthesized, 62,069 routed with scan, tree and hold cells | top-6 |
+| Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1), both within the locked outlines | tile-3, top-3 |
 | Tile channels | at most 12 um | 11.98 um | top-2 |
 | SLVT share | at most 28% | tile 14.9%, top 14.4%, in total 14.8% | top-5, `make slvt-check` |
-| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 439 ps and 73 ps at SS, 293 ps and 56 ps at FF | top-5, `make hierarchy-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 439 ps and 73 ps at SS, 293 ps and 56 ps at FF (est.) | top-5, `make hierarchy-check` |
 | Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.4 mW, standard cells, TT) | top-5, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD (13.7 mV), 2.03% VSS (14.2 mV) | tile-3, top-5 |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD, 2.03% VSS (top-5), and 1.17% VDD, 0.99% VSS with the 5.4 um M5 straps on the freeze's RTL (top-6) | tile-3, top-5, top-6 |
 | Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (99.3% branches by the top-level bench alone), top 100% / 99.2% | tile-4, top-5, CI |
-| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (28 of 30 by the top-level bench alone), top 29 of 30; control 20 of 20 each | tile-4, top-5, CI |
+| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (28 of 30 by the top-level bench alone); top 30 of 30 with the white-box bench (29 by the design's own bench alone); control 20 of 20 each | tile-4, function-3 |
 
 ## State
 
-Both levels are signed off. The tile's whole sign-off run ended in SIGNOFF PASS (run tile-3, excerpt in [runs/signoff-tile-2.txt](runs/signoff-tile-2.txt)), and again on the sources of commit `cddfdf2` with the tile port bench (run tile-4, excerpt in [runs/signoff-tile-3.txt](runs/signoff-tile-3.txt)). The top's whole sign-off run on the layout of run top-5 ended in SIGNOFF PASS with 29 checks passed (excerpt in [runs/signoff-top-3.txt](runs/signoff-top-3.txt), figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS, routing, slack (setup +25.9 ps, hold +8.8 ps), the static IR drop (1.95% on VDD, 2.03% on VSS) and levels among them. Every own check passed on that build and failed on its damaged input. `signoff/pending` is empty.
+The design is not signed off on its current sources. The last whole sign-off runs ended in SIGNOFF PASS at both levels, but on different commits (run tile-4 on `cddfdf2`, run top-5 on `c9a706a`), and this pass changed the top's RTL, grid and repair. The closure run, `make signoff` with `--record` on one commit from a clean checkout, is the next work. `signoff/pending` is empty.
 
-Closed: the specification, interface and design review, the reference model, the RTL of both levels, the top-level testbench and the tile port bench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, a top power grid whose M9 meets the deck's width limit and whose M6 straps over each tile hold the tiles' feed points within the top's IR-drop share, the tile's hand-off views (abstract, and Liberty at SS and FF, each written in a session with one corner from constraints without port drivers), and the project's own checks: slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check. Each own check is also run on a damaged input and fails there.
+Closed in this pass:
 
-Open, from the design review: `irq` and the AXI4-Lite responses unknown through a power-on core reset; a tile clock gate's test enable stuck high, which no port shows (the top's surviving mutant 18); B-word and chain parity faults, which are checked at the tile's ports but have no injection kind at the top; and faults in the last output pair of a product, which injection does not reach because it acts on whole passes. [The design review](doc/design_review.rst) lists every open case with what covers it.
+- The locked limits carry the outlines as goals (`die_area_um2` at most 5,174 um2 for the tile and 277,362 um2 for the top). At the tile, `signoff run ... --only lock,placement,goals` passes (5,173.5 um2). The top's goals need the bench's figures too, and are judged with its function checks (run function-3).
+- The register block's outputs through a reset: a port reset from either reset now holds `AWREADY`, `WREADY`, `ARREADY`, `BVALID`, `RVALID` and `irq` low without a clock, and releases them through a synchronizer (commit `9f48e25`). The four-state reset bench checks them at every `clk` edge of eight reset sequences; it fails on the freeze's RTL and passes on the fix.
+- The tile clock gate's test enable stuck high (the top's mutant 18) is caught by the white-box bench's probe of every tile's root gate in idle stretches.
+- B-link and result-chain faults and a fault in a product's last output pair are driven at the top by the link bench, in normal and safe products, with the outcomes the specification gives.
+- The top's own cells' drop: rows beside each macro hung up to 10.3 um past the last M5 strap. With the core's M5 straps at 5.4 um the worst drop fell from 13.7 to 6.3 mV in the feeder channel (run top-6).
+- A port buffer put back after the last repair had left `res_ready`'s path at -3.2 ps; the global-route stage now repairs to a 30 ps setup margin, with hold repair keeping it, and repairs again after ports are buffered (+41.3 ps, run top-6).
+- CI runs its parts side by side, each timed (run ci-1). The hand-off views (`make handoff`), the integration guide and the specification's floorplan, power grid, clock structure and timing budgets are in.
+
+Open:
+
+- The closure run at both levels on one commit, with every own check, and the release run at the release bar.
+- CI's time: the top's routing check takes about 73 minutes on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
+- The bench's speed: its runs take 63 to 75 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
+- The link runs reach inside the design, which the sign-off command allows the design's own bench nowhere, so they run in CI through `tools/run_bench.sh --white-box` and not in the sign-off command's bench, gate-level, coverage or mutant checks. The clock gate probe counts for mutants and coverage as an extra bench, but not at a release, and is not run on netlists.
+- The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates.
+
+Older closed work: the specification, interface and design review, the reference model, the RTL of both levels, the top-level testbench and the tile port bench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, the top power grid with M9 within the deck's width limit and M6 straps over each tile, the tile's hand-off views, and the project's own checks (slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check), each also run on a damaged input, where it fails.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c4072d4`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit.
+The RTL is frozen at commit `c4072d4`. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. Since the freeze, commit `9f48e25` added the register block's port reset, for the four-state reset finding of the design review.
 
 | Level | Width | Height | Area | From |
 | --- | --- | --- | --- | --- |
@@ -55,27 +73,32 @@ The RTL is frozen at commit `c4072d4`. Later RTL changes need a reason from a re
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs:
 
 - the reference model's self-test;
-- the sign-off command's function checks (lock, design, bench, mutants and coverage) at both levels, the tile's with the tile port bench (`tb/ktc_tile_port_tb.sv`) as an extra bench;
+- the sign-off command's function checks (lock, design, bench, mutants and coverage) at both levels, the tile's with the tile port bench (`tb/ktc_tile_port_tb.sv`) and the top's with the white-box bench (`tb/ktc_white_box_tb.sv`) as extra benches;
+- the white-box bench's clock gate probe and the link bench's fault runs (`tools/run_bench.sh --white-box`);
 - the flow at full size, both levels through detailed routing, fill and GDS, with the routed slack on extracted wires and the router's violations held to `signoff/pending`;
 - the sign-off command's placement, macro, grid and routing checks on both routed levels (illegal cells or macros, unconnected supplies, unrouted nets);
 - the equivalence check of each level's last netlist against the RTL;
 - the early sign-off run of each level (constraints that match nothing, unconstrained endpoints, exceptions, taps);
 - the floorplan check, the tile's slice placement check, the scan shift through every chain of both levels and the four-state reset check, each also run on a damaged input, where it must fail.
 
+The parts run side by side (`CI_PARALLEL`, 4 by default), and each part's wall time is written to `build/signoff/ci_times.txt`.
+
 | Command | Result |
 | --- | --- |
 | `make tile`, `make top-final` | Each level from synthesis to its final database and GDS, in `build/tile` and `build/top` |
-| `make signoff` | Both levels rebuilt, the whole sign-off run of the tile and then the top, and every own check |
+| `make signoff` | Both levels rebuilt, the whole sign-off run of the tile and then the top with every own check beside it, and the hand-off views. `SIGNOFF_FLAGS` gives the sign-off flags: `--record` by default, `--release --record` for a release |
+| `make handoff` | The hand-off views of both levels in `build/handoff`, with a manifest, from the final databases; it fails on a missing view or on ports that differ from the RTL's |
 | `make own-checks` | The own checks alone: `tile-check top-scan-check hierarchy-check slvt-check idle-power-check reset-check` |
 | `make ci` | Everything that CI runs |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases` from the reference model |
-| `tools/run_bench.sh` | Builds and runs the testbench |
+| `tools/run_bench.sh` | Builds and runs the testbench and the white-box benches (`--white-box` for the white-box runs alone) |
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS, at both levels, signs the design off. The synthesis, layout, simulation and equivalence tools, their versions and the step that each runs are listed in [tools/README.rst](tools/README.rst). `build/` may be a link to a cache folder, and every stage is redone when the content of its inputs changes. Builds at a fixed thread count (8, `THREADS`) repeat exactly.
 
 ## Documents
 
-- [Specification](doc/specification.rst): arithmetic, schedule, safe mode, resets, clocking and scan
+- [Specification](doc/specification.rst): arithmetic, schedule, safe mode, resets, clocking, scan, and the floorplan, power grid, clock structure and timing budgets
 - [Interface](doc/interface.rst): ports, registers and the outcome wherever requests meet
 - [Design review](doc/design_review.rst): the failing cases found in the plan and what covers each
+- [Integration guide](doc/integration.rst): placing the partition, its ports, clocks, resets, scan, power and hand-off views
 - [Runs](runs/README.rst): the run table and a record of each run that decided something
