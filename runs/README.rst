@@ -132,5 +132,14 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router
      - 62,069 cells
+   * - top-7
+     - ``ktc_top``
+     - layout of top-6c; sign-off checks but the function and layout ones: electrical fails on one pin's slew
+     - +41.3 (sign-off +44.5)
+     - 0
+     - +18.4 / +10.4 (sign-off +19.4 / +9.6)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 62,069 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.

@@ -37,7 +37,7 @@ Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile
 
 ## State
 
-The design is not signed off on its current sources. The last whole sign-off runs ended in SIGNOFF PASS at both levels, but on different commits (run tile-4 on `cddfdf2`, run top-5 on `c9a706a`), and this pass changed the top's RTL, grid and repair. The closure run, `make signoff` with `--record` on one commit from a clean checkout, is the next work. `signoff/pending` is empty.
+The design is not signed off on its current sources. The last whole sign-off runs ended in SIGNOFF PASS at both levels, but on different commits (run tile-4 on `cddfdf2`, run top-5 on `c9a706a`), and this pass changed the top's RTL, grid and repair. The closure run, `make signoff` with `--record` on one commit from a clean checkout, is the next work. On this pass's layout, most of the top's sign-off checks and every own check were run ahead of it (run top-7): slack passed with setup +44.5 ps and hold +19.4 / +9.6 ps, DRC, LVS and crossings passed, and one pin came out 0.19 ps over the 320 ps slew limit, which `signoff/pending` lists.
 
 Closed in this pass:
 
@@ -51,6 +51,7 @@ Closed in this pass:
 
 Open:
 
+- The slew miss at one pin of the top (0.3202 ns against 0.32 ns, run top-7), listed in `signoff/pending`.
 - The closure run at both levels on one commit, with every own check, and the release run at the release bar.
 - CI's time: the top's routing check takes about 73 minutes on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
 - The bench's speed: its runs take 63 to 75 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
