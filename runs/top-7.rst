@@ -29,7 +29,9 @@ Sign-off checks
      - pass (7 of 7)
    * - drc
      - pass (3 of 3), with the 5.4 um M5 straps
-   * - ir, clocks, sdc, constrained, exceptions
+   * - clocks, sdc, constrained, exceptions
+     - pass (13, 20, 19 and 3 items)
+   * - ir
      - not finished when this pass ended
 
 ::
@@ -40,7 +42,7 @@ Sign-off checks
 
 The slew miss is 0.19 ps on one pin. The flow repairs slew after the tree to the limit with no margin, and the setup repair that follows makes new nets such as this one, which no slew repair sees again. The flow's own extraction puts the pin under the limit, so its final report shows no violator. It is listed in ``signoff/pending``.
 
-A trial with a 10% slew margin on the repair after the tree, and a second slew repair after the timing repair, was built from the same sources: the flow's own report gave setup +25.8 ps (the global routes +44.7 ps), hold +28.1 / +11.0 ps and 65,609 cells. That gives up the setup margin, so it was not taken.
+A trial with a 10% slew margin on the repair after the tree, and a second slew repair after the timing repair, was built from the same sources: the flow's own report gave setup +25.8 ps (the global routes +44.7 ps), hold +28.1 / +11.0 ps and 65,609 cells. That gives up the setup margin, so it was not taken. Its sign-off check of slew and slack was stopped for memory before it reported, so whether the margin cured the pin is not known.
 
 Own checks
 ----------
