@@ -40,7 +40,7 @@ Sign-off checks
            fail slew/func/SS: 1 pins over; worst rebuffer200/A 0.3202 ns (at most 0.32)
            fail slew/shift/SS: 1 pins over; worst rebuffer200/A 0.3202 ns (at most 0.32)
 
-The slew miss is 0.19 ps on one pin. The flow repairs slew after the tree to the limit with no margin, and the setup repair that follows makes new nets such as this one, which no slew repair sees again. The flow's own extraction puts the pin under the limit, so its final report shows no violator. It is listed in ``signoff/pending``.
+The slew miss is 0.19 ps on one pin. Its net (``net165``) is a branch of ``scan_en``: a BUFx2 that setup repair put in (``rebuffer165``) drives 22 scan-enable pins of the B network's registers and the buffer ``rebuffer200``. The flow repairs slew after the tree to the limit with no margin, and the setup repair that follows makes new nets such as this one, which no slew repair sees again. The flow's own extraction puts the pin under the limit, so its final report shows no violator. It is listed in ``signoff/pending``.
 
 A trial with a 10% slew margin on the repair after the tree, and a second slew repair after the timing repair, was built from the same sources: the flow's own report gave setup +25.8 ps (the global routes +44.7 ps), hold +28.1 / +11.0 ps and 65,609 cells. That gives up the setup margin, so it was not taken. Its sign-off check of slew and slack was stopped for memory before it reported, so whether the margin cured the pin is not known.
 
