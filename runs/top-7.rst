@@ -32,7 +32,9 @@ Sign-off checks
    * - clocks, sdc, constrained, exceptions
      - pass (13, 20, 19 and 3 items)
    * - ir
-     - not finished when this pass ended
+     - not finished when this pass ended: the VDD solve was done (worst 8.17 mV, 1.17%, at a B SRAM pin, read from its voltage file), the VSS solve was not
+   * - grid, macros (run apart, as CI runs them)
+     - pass (7 and 11 items)
 
 ::
 
