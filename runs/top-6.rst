@@ -1,7 +1,7 @@
 Top run 6: the channels' drop, and the setup margin on the global routes
 =========================================================================
 
-Two changes to the top's layout scripts, each found on a clean build and measured on the next one. The drop figures come from the sign-off command's ir check alone (``signoff run signoff/ktc_top.toml --only ir``), with the activity of its own gate-level workload run.
+Two changes to the top's layout scripts, each found on a clean build and measured on the next one. The drop figures come from the sign-off command's ir check alone (``signoff run signoff/ktc_top.toml --only ir``), with the activity of its own gate-level workload run. These runs had no sign-off run of the tile beside them, so each tile drew only what its Liberty view states (the sign-off command notes power and IR drop as estimates then): the same check on this pass's final layout reported 262.8 mW, against 551.7 mW in run top-5 with the tile's run. The figures for the top's own cells match those of run top-5 on the old grid (13.7 mV at the same A feeder register, 13.8 against 14.2 mV at the same clock buffer), but the tiles' feed points are underloaded here, and the closure run measures them.
 
 Drop in the channels
 --------------------

@@ -32,7 +32,9 @@ Sign-off checks
    * - clocks, sdc, constrained, exceptions
      - pass (13, 20, 19 and 3 items)
    * - ir
-     - not finished when this pass ended: the VDD solve was done (worst 8.17 mV, 1.17%, at a B SRAM pin, read from its voltage file), the VSS solve was not
+     - pass: 1.17% VDD (8.17 mV at a B SRAM pin), 1.24% VSS (8.71 mV at 264.5, 494.6 um), with each tile drawing only what its Liberty view states (262.8 mW in all, against 551.7 mW in run top-5), so an estimate that underloads the tiles' feed points
+   * - levels, goals
+     - fail: no tile run in this clone, and goals without the bench's figures
    * - grid, macros (run apart, as CI runs them)
      - pass (7 and 11 items)
 

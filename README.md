@@ -31,7 +31,7 @@ Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile
 | SLVT share | at most 28% | tile 14.9%, top 14.4%, in total 14.8% | top-5, `make slvt-check` |
 | Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 439 ps and 73 ps at SS, 293 ps and 56 ps at FF (est.) | top-5, `make hierarchy-check` |
 | Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.4 mW, standard cells, TT) | top-5, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD, 2.03% VSS (top-5), and 1.17% VDD, 0.99% VSS with the 5.4 um M5 straps on the freeze's RTL (top-6) | tile-3, top-5, top-6 |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD, 2.03% VSS (top-5); this pass's layout 1.17% VDD, 1.24% VSS with the tiles drawing only their Liberty power, an estimate that underloads the tiles' feed points (top-7) | tile-3, top-5, top-7 |
 | Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (99.3% branches by the top-level bench alone), top 100% / 99.2% | tile-4, top-5, CI |
 | Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (28 of 30 by the top-level bench alone); top 30 of 30 with the white-box bench (29 by the design's own bench alone); control 20 of 20 each | tile-4, function-3 |
 
@@ -45,7 +45,7 @@ Closed in this pass:
 - The register block's outputs through a reset: a port reset from either reset now holds `AWREADY`, `WREADY`, `ARREADY`, `BVALID`, `RVALID` and `irq` low without a clock, and releases them through a synchronizer (commit `9f48e25`). The four-state reset bench checks them at every `clk` edge of eight reset sequences; it fails on the freeze's RTL and passes on the fix.
 - The tile clock gate's test enable stuck high (the top's mutant 18) is caught by the white-box bench's probe of every tile's root gate in idle stretches.
 - B-link and result-chain faults and a fault in a product's last output pair are driven at the top by the link bench, in normal and safe products, with the outcomes the specification gives.
-- The top's own cells' drop: rows beside each macro hung up to 10.3 um past the last M5 strap. With the core's M5 straps at 5.4 um the worst drop fell from 13.7 to 6.3 mV in the feeder channel (run top-6).
+- The top's own cells' drop: rows beside each macro hung up to 10.3 um past the last M5 strap. With the core's M5 straps at 5.4 um the worst drop fell from 13.7 to 6.3 mV in the feeder channel (run top-6, with the tiles drawing only their Liberty power; the closure run measures the tiles' feed points at full load).
 - A port buffer put back after the last repair had left `res_ready`'s path at -3.2 ps; the global-route stage now repairs to a 30 ps setup margin, with hold repair keeping it, and repairs again after ports are buffered (+41.3 ps, run top-6).
 - CI runs its parts side by side, each timed (run ci-1). The hand-off views (`make handoff`), the integration guide and the specification's floorplan, power grid, clock structure and timing budgets are in.
 
