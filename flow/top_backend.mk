@@ -24,21 +24,27 @@ TOP_ROUTE_SETUP_MARGIN ?= 30
 TOP_SIGNAL_LAYERS ?= M2-M7
 TOP_CLOCK_LAYERS ?= M4-M7
 
+# The ECO on the routed top: drivers of pins within this many percent of the slew limit
+# (ps, the kit's Liberty limit that sign-off reads) move to a faster flavour
+TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_SLEW_LIMIT ?= 320
+
 TOP_FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 export SRAM_MASTER TILE_MASTER TOP_FAST_MACRO_LIBS TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_CLOCK_CLUSTER
 export TOP_TILE_INSERTION_SS TOP_SRAM_LEAD TOP_SRAM_BUFFER_DELAY TOP_SRAM_CLOCK_BUFFER
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_ROUTE_SETUP_MARGIN TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_FILL_CELLS
+export TOP_ECO_SLEW_MARGIN TOP_ECO_SLEW_LIMIT
 
 TOP_BACKEND_SETTINGS = clock=$(TOP_CLOCK_BUFFERS),$(TOP_CLOCK_MAX_SKEW),$(TOP_CLOCK_CLUSTER) \
   sram=$(TOP_SRAM_LEAD),$(TOP_SRAM_BUFFER_DELAY),$(TOP_SRAM_CLOCK_BUFFER) margins=$(TOP_SETUP_MARGIN),$(TOP_HOLD_MARGIN),$(TOP_ROUTE_SETUP_MARGIN) \
-  layers=$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS) fill=$(TOP_FILL_CELLS)
+  layers=$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS) fill=$(TOP_FILL_CELLS) eco=$(TOP_ECO_SLEW_MARGIN),$(TOP_ECO_SLEW_LIMIT)
 
 # The stages' own settings go to a file of their own, rewritten only when they change,
 # which each stage's stamp reads as an input.
 TOP_BACKEND_SETTINGS_FILE := $(TOP_STAMPS)/backend_settings
 TOP_BACKEND_INPUTS = $(TOP_FLOW)/load_corners.tcl $(TILE_VIEW_FAST) $(TOP_BACKEND_SETTINGS_FILE)
-TOP_BACKEND_STAMPS = $(addprefix $(TOP_STAMPS)/,4_1_cts 4_2_repair 5_1_grt 5_2_route 6_1_fill 6_2_final 6_3_report)
+TOP_BACKEND_STAMPS = $(addprefix $(TOP_STAMPS)/,4_1_cts 4_2_repair 5_1_grt 5_2_route 5_3_eco 6_1_fill 6_2_final 6_3_report)
 $(TOP_BACKEND_STAMPS): $(TOP_BACKEND_SETTINGS_FILE) $(TILE_VIEW_FAST)
 
 $(TOP_BACKEND_SETTINGS_FILE): FORCE
@@ -56,7 +62,8 @@ $(eval $(call top_layout_step,4_1_cts,cts.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_DIR
 $(eval $(call top_layout_step,4_2_repair,cts_repair.tcl,$(TOP_DIR)/4_1_cts.odb,$(TOP_DIR)/4_2_repair.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,5_1_grt,global_route.tcl,$(TOP_DIR)/4_2_repair.odb,$(TOP_DIR)/5_1_grt.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,5_2_route,detail_route.tcl,$(TOP_DIR)/5_1_grt.odb,$(TOP_DIR)/5_2_route.odb,$(TOP_BACKEND_INPUTS)))
-$(eval $(call top_layout_step,6_1_fill,fill.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/6_1_fill.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,5_3_eco,eco.tcl,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/5_3_eco.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_layout_step,6_1_fill,fill.tcl,$(TOP_DIR)/5_3_eco.odb,$(TOP_DIR)/6_1_fill.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,6_2_final,final.tcl,$(TOP_DIR)/6_1_fill.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_layout_step,6_3_report,final_report.tcl,$(TOP_DIR)/6_final.odb,$(TOP_REPORTS)/final.rpt,$(TOP_BACKEND_INPUTS)))
 
