@@ -804,3 +804,5 @@ Repair margins
      - 15
 
 The top's larger hold margin covers the tile's views, whose hold figures leave out the 5% derate on the tile's own tree and paths. The last design repair of the tile, after global routing, keeps a 15% slew margin for the extracted wires (run tile-3).
+
+At the top, setup repair on the global routes works to a 30 ps margin, the margin that the routed top keeps in sign-off (run top-6). The top's mission constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow's repairs give their nets no slew. An ECO stage on the routed database therefore lifts that case analysis, extracts the routed wires and moves the driver of every pin within 5% of the 320 ps slew limit to a faster threshold flavour of the same cell, which has the same layout, so that no wire or cell moves (run top-8).

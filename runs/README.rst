@@ -141,5 +141,14 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,069 cells
+   * - top-8
+     - ``ktc_top``
+     - ECO stage on the routed top (d780de3): two scan-enable drivers to a faster flavour; worst slew 328.8 to 269.5 ps in the flow's extraction
+     - +41.3 (routed, extracted)
+     - 0
+     - +18.4 / +10.4
+     - 0
+     - 0 router
+     - 62,069 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`top-8`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt`` and ``signoff-top-3.txt``.

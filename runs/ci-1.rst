@@ -49,3 +49,8 @@ Commit 9527172 runs the parts side by side (``make ci`` starts ``make -j 4 ci-pa
 The bench's runs could not be made faster without checking less (run function-3), and the white-box runs add a part of about a minute.
 
 The critical path is now the tile's flow, the top's flow, the top's layout checks and its early run, about 2.5 + 7.5 + 75 + 5 minutes on the figures above, so CI should take about 90 minutes on an idle machine, against 106 before. The 30-minute aim can't be met while the top's routing check takes 73 minutes alone. The structure was run once with every part replaced by a two-second stand-in, which ran the parts in the order intended and passed. The CI of this landing measures the real total, with every part's time in its log.
+
+Measured
+--------
+
+The landing of commit 377c382, whose ``make ci`` runs the parts side by side as above, passed CI in 5,368 s (89.5 minutes), against 6,380 s for the landing before, on the CI's clean checkout with the machine otherwise idle. The CI's log was not kept, so its part times are not on record here; the critical path above predicts about 90 minutes. That meets the 180-minute limit with room, and misses the 30-minute aim, which stays open.
