@@ -5,7 +5,9 @@
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
-# --record for a closure run, --release --record for a release
+# --record for a closure run, which writes runs/signoff.csv to be committed; --release
+# alone for a release, which compares its figures with that record, so it follows a
+# closure run of the same layout (the command refuses the two flags together)
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = tile-check top-scan-check hierarchy-check slvt-check idle-power-check reset-check
 

@@ -87,7 +87,7 @@ The parts run side by side (`CI_PARALLEL`, 4 by default), and each part's wall t
 | Command | Result |
 | --- | --- |
 | `make tile`, `make top-final` | Each level from synthesis to its final database and GDS, in `build/tile` and `build/top` |
-| `make signoff` | Both levels rebuilt, the whole sign-off run of the tile and then the top with every own check beside it, and the hand-off views. `SIGNOFF_FLAGS` gives the sign-off flags: `--record` by default, `--release --record` for a release |
+| `make signoff` | Both levels rebuilt, the whole sign-off run of the tile and then the top with every own check beside it, and the hand-off views. `SIGNOFF_FLAGS` gives the sign-off flags: `--record` by default, for a closure run whose `runs/signoff.csv` is then committed; `--release` alone for a release, which compares its figures with that record (the sign-off command refuses the two together) |
 | `make handoff` | The hand-off views of both levels in `build/handoff`, with a manifest, from the final databases; it fails on a missing view or on ports that differ from the RTL's |
 | `make own-checks` | The own checks alone: `tile-check top-scan-check hierarchy-check slvt-check idle-power-check reset-check` |
 | `make ci` | Everything that CI runs |
