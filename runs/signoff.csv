@@ -17,18 +17,18 @@ ktc_tile,wire_length_um,166714
 ktc_top,bench_gemm_cycles,4096
 ktc_top,bench_lanes,16
 ktc_top,bench_safe_gemm_cycles,8192
-ktc_top,cell_area_um2,8849.04
+ktc_top,cell_area_um2,8990.19
 ktc_top,core_area_um2,275080
 ktc_top,die_area_um2,277362
-ktc_top,excepted_endpoints,2152
+ktc_top,excepted_endpoints,2250
 ktc_top,exceptions,12
 ktc_top,gemm_cycles_at_16_lanes,4096
-ktc_top,hold_slack_ns,0.008752
+ktc_top,hold_slack_ns,0.009626
 ktc_top,max_delays_ns,4.3509
 ktc_top,period_ns,0.9009
-ktc_top,power_mw,551.677
+ktc_top,power_mw,552.3
 ktc_top,safe_gemm_cycles_at_16_lanes,8192
-ktc_top,setup_slack_ns,0.025908
-ktc_top,synth_cells,31982
-ktc_top,timed_endpoints,70524
-ktc_top,wire_length_um,1.41722e+06
+ktc_top,setup_slack_ns,0.04454
+ktc_top,synth_cells,32057
+ktc_top,timed_endpoints,70531
+ktc_top,wire_length_um,1.42934e+06
