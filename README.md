@@ -12,7 +12,7 @@ The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top
 
 ## Targets and results
 
-Figures come from the runs named, described in [runs/](runs/README.rst). Runs tile-3 and top-3 are clean builds of commit `c4072d4`, the RTL freeze. Run top-5 is a clean build of commit `c9a706a`, with the freeze's RTL and the top's M6 straps over each tile, and its whole sign-off run ended in SIGNOFF PASS. Run tile-4 is the tile's whole sign-off run on commit `cddfdf2`, which adds the tile port bench. Runs top-6 and function-3 are this pass's: the top with its new register-block reset, 5.4 um M5 straps and a 30 ps setup margin on the global routes (commit `1f98233` and after), and the benches of commit `02dcde0`. No whole sign-off run has judged this pass's sources yet (see State).
+Figures come from the runs named, described in [runs/](runs/README.rst). The closure run, `make signoff` from a clean checkout of commit `d780de3` (runs tile-5 and top-9, record `closure-1`), ended in SIGNOFF PASS at both levels with every own check passing, and gives the figures below unless another run is named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`, the RTL freeze; top-2 measured the channels.
 
 Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile's Liberty abstract, as the top's timing does, and are estimates. The [integration guide](doc/integration.rst) says which views and corners each figure uses.
 
@@ -21,42 +21,42 @@ Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile
 | Throughput, normal | 4,096 cycles a product | 4,096 | bench `workload` |
 | Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
 | Lanes a tile | 8 to 16 | 16 | bench `workload` |
-| Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-3 |
-| Setup at SS, top | 0 ps | +25.9 ps (sign-off, est.), hold +22.3 SS / +8.8 FF; this pass's layout +41.3 ps, hold +18.4 SS / +10.4 FF in the flow's own report (est.), not yet in sign-off | top-5, top-6 |
-| Setup and hold, flat across the hierarchy | 0 ps | setup +21 ps SS, hold +21 ps SS / +7 ps FF, both modes (est.) | top-5, `make hierarchy-check` |
-| Tile cells | about 19,000 (limit 57,000 synthesized) | 21,276 synthesized, 24,084 routed | tile-3 |
-| Top's own cells | about 25,000 (limit 75,000 synthesized) | 32,093 synthesized, 62,069 routed with scan, tree and hold cells | top-6 |
+| Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-5 |
+| Setup at SS, top | 0 ps | +44.5 ps (sign-off, est.), hold +19.4 SS / +9.6 FF | top-9 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +19 ps SS / +8 ps FF in mission mode; shift setup +479 ps, hold +19 / +8 ps (est.) | top-9, `make hierarchy-check` |
+| Tile cells | about 19,000 (limit 57,000 synthesized) | 21,276 synthesized, 24,084 routed | tile-5 |
+| Top's own cells | about 25,000 (limit 75,000 synthesized) | 32,093 synthesized, 62,069 routed with scan, tree and hold cells | top-9 |
 | Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1), both within the locked outlines | tile-3, top-3 |
 | Tile channels | at most 12 um | 11.98 um | top-2 |
-| SLVT share | at most 28% | tile 14.9%, top 14.4%, in total 14.8% | top-5, `make slvt-check` |
-| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 439 ps and 73 ps at SS, 293 ps and 56 ps at FF (est.) | top-5, `make hierarchy-check` |
-| Idle power | at most 14% of full load | 3.7% (13.1 mW against 354.4 mW, standard cells, TT) | top-5, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.34% (2.4 mV); top 1.95% VDD, 2.03% VSS (top-5); this pass's layout 1.17% VDD, 1.24% VSS with the tiles drawing only their Liberty power, an estimate that underloads the tiles' feed points (top-7) | tile-3, top-5, top-7 |
-| Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (99.3% branches by the top-level bench alone), top 100% / 99.2% | tile-4, top-5, CI |
-| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (28 of 30 by the top-level bench alone); top 30 of 30 with the white-box bench (29 by the design's own bench alone); control 20 of 20 each | tile-4, function-3 |
+| SLVT share | at most 28% | tile 14.89%, top 17.19%, in total 15.21% | top-9, `make slvt-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 431 ps and 71 ps at SS, 294 ps and 55 ps at FF (est.) | top-9, `make hierarchy-check` |
+| Idle power | at most 14% of full load | 3.7% (13.0 mW against 355.2 mW, standard cells, TT) | top-9, `make idle-power-check` |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.33% VDD, 0.34% VSS (2.4 mV); top 1.91% VDD (13.3 mV), 1.97% VSS (13.8 mV), worst at tile (3,3)'s feed point with each tile at its own run's power; the top's own cells 6.1 mV VDD, 8.7 mV VSS (est., SRAM power from its Liberty view) | tile-5, top-9 |
+| Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (100% / 99.3% by the top-level bench alone), top 100% / 99.2% | tile-5, top-9 |
+| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (93.3% by the top-level bench alone); top 30 of 30 with the white-box bench (96.7% by the design's own bench alone); control 20 of 20 each | tile-5, top-9 |
 
 ## State
 
-The design is not signed off on its current sources. The last whole sign-off runs ended in SIGNOFF PASS at both levels, but on different commits (run tile-4 on `cddfdf2`, run top-5 on `c9a706a`), and this pass changed the top's RTL, grid and repair. The closure run, `make signoff` with `--record` on one commit from a clean checkout, is the next work. On this pass's layout, most of the top's sign-off checks and every own check were run ahead of it (run top-7): slack passed with setup +44.5 ps and hold +19.4 / +9.6 ps, DRC, LVS and crossings passed, and one pin came out 0.19 ps over the 320 ps slew limit, which `signoff/pending` lists.
+The design is signed off on commit `d780de3`: the closure run, `make signoff` with `--record` from a clean checkout, ended in SIGNOFF PASS at the tile and then at the top, every own check passed and failed on its damaged input, and the hand-off target built every view from the same databases (record `closure-1`). Its figures are the record in `runs/signoff.csv`. The release run at the release bar has not been run yet: the sign-off command refuses `--release` together with `--record`, since a release compares its figures with the committed record, so it follows this run (see Open).
 
 Closed in this pass:
 
-- The locked limits carry the outlines as goals (`die_area_um2` at most 5,174 um2 for the tile and 277,362 um2 for the top). At the tile, `signoff run ... --only lock,placement,goals` passes (5,173.5 um2). The top's goals need the bench's figures too, and are judged with its function checks (run function-3).
+- The locked limits carry the outlines as goals (`die_area_um2` at most 5,174 um2 for the tile and 277,362 um2 for the top); both pass in the closure run (5,173.5 and 277,361.8 um2).
 - The register block's outputs through a reset: a port reset from either reset now holds `AWREADY`, `WREADY`, `ARREADY`, `BVALID`, `RVALID` and `irq` low without a clock, and releases them through a synchronizer (commit `9f48e25`). The four-state reset bench checks them at every `clk` edge of eight reset sequences; it fails on the freeze's RTL and passes on the fix.
 - The tile clock gate's test enable stuck high (the top's mutant 18) is caught by the white-box bench's probe of every tile's root gate in idle stretches.
 - B-link and result-chain faults and a fault in a product's last output pair are driven at the top by the link bench, in normal and safe products, with the outcomes the specification gives.
-- The top's own cells' drop: rows beside each macro hung up to 10.3 um past the last M5 strap. With the core's M5 straps at 5.4 um the worst drop fell from 13.7 to 6.3 mV in the feeder channel (run top-6, with the tiles drawing only their Liberty power; the closure run measures the tiles' feed points at full load).
-- A port buffer put back after the last repair had left `res_ready`'s path at -3.2 ps; the global-route stage now repairs to a 30 ps setup margin, with hold repair keeping it, and repairs again after ports are buffered (+41.3 ps, run top-6).
-- CI runs its parts side by side, each timed (run ci-1). The hand-off views (`make handoff`), the integration guide and the specification's floorplan, power grid, clock structure and timing budgets are in.
+- The top's own cells' drop: rows beside each macro hung up to 10.3 um past the last M5 strap. With the core's M5 straps at 5.4 um the worst drop of the top's own cells fell from 13.7 to 6.3 mV in the feeder channel (run top-6); at full tile load the worst point is tile (3,3)'s feed point at 1.97% (run top-9).
+- A port buffer put back after the last repair had left `res_ready`'s path at -3.2 ps; the global-route stage now repairs to a 30 ps setup margin, with hold repair keeping it, and repairs again after ports are buffered (+41.3 ps in the flow, +44.5 ps in sign-off).
+- The slew on scan-enable nets: the flow's constraints hold `scan_en` and `test_mode` at 0, so no repair judged their nets, and one pin was 0.19 ps over 320 ps in sign-off. An ECO stage on the routed top swaps the drivers of pins within 5% of the limit to a faster flavour of the same cell (run top-8); sign-off reads 262.7 ps at that pin.
+- CI runs its parts side by side, each timed (run ci-1): 5,368 s at the last landing against 6,380 s before. The hand-off views (`make handoff`), the integration guide and the specification's floorplan, power grid, clock structure and timing budgets are in.
 
 Open:
 
-- The slew miss at one pin of the top (0.3202 ns against 0.32 ns, run top-7), listed in `signoff/pending`.
-- The closure run at both levels on one commit, with every own check, and the release run at the release bar.
-- CI's time: the top's routing check takes about 73 minutes on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
-- The bench's speed: its runs take 63 to 75 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
+- The release run: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that carries this record, at both levels with every own check, which then becomes release 1.0. The function checks at the release bar were run ahead of it on this pass's benches (tile 93.3% mutants and 99.3% branches, top 96.7% and 99.2%, by the design's own bench alone), and pass.
+- CI's time: the top's routing check takes over an hour on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
+- The bench's speed: its runs take 63 to 87 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
 - The link runs reach inside the design, which the sign-off command allows the design's own bench nowhere, so they run in CI through `tools/run_bench.sh --white-box` and not in the sign-off command's bench, gate-level, coverage or mutant checks. The clock gate probe counts for mutants and coverage as an extra bench, but not at a release, and is not run on netlists.
-- The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates.
+- The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates, and the top's hand-off constraints source the sign-off command's SDC helper.
 
 Older closed work: the specification, interface and design review, the reference model, the RTL of both levels, the top-level testbench and the tile port bench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, the top power grid with M9 within the deck's width limit and M6 straps over each tile, the tile's hand-off views, and the project's own checks (slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check), each also run on a damaged input, where it fails.
 
