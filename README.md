@@ -56,7 +56,7 @@ Open:
 - CI's time: the top's routing check takes over an hour on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
 - The bench's speed: its runs take 63 to 87 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
 - The link runs reach inside the design, which the sign-off command allows the design's own bench nowhere, so they run in CI through `tools/run_bench.sh --white-box` and not in the sign-off command's bench, gate-level, coverage or mutant checks. The clock gate probe counts for mutants and coverage as an extra bench, but not at a release, and is not run on netlists.
-- The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates, and the top's hand-off constraints source the sign-off command's SDC helper.
+- The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates, and the top's hand-off constraints source the sign-off command's SDC procedures (`sdc.tcl`).
 
 Older closed work: the specification, interface and design review, the reference model, the RTL of both levels, the top-level testbench and the tile port bench, full scan at both levels with chains stitched by location and a shift simulation through every chain at 200 MHz, the tile's tree behind its root gate, the top's tree to the sixteen tile pins with the SRAMs on their own branch ahead of their drivers, routing of both levels with no router violation, GDS of both levels, the top power grid with M9 within the deck's width limit and M6 straps over each tile, the tile's hand-off views, and the project's own checks (slice placement, scan shift, flat timing, insertion and skew through the hierarchy, SLVT share, idle power and the four-state reset check), each also run on a damaged input, where it fails.
 
