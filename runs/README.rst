@@ -168,5 +168,23 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,069 cells
+   * - tile-6
+     - ``ktc_tile``
+     - release run on 6949171 (release 1.0), clean checkout, at the release bar: SIGNOFF PASS
+     - +29.0 (sign-off +40.1)
+     - 0
+     - +21.4 / +7.6 (sign-off +21.0 / +7.4)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 3,614
+   * - top-10
+     - ``ktc_top``
+     - release run on 6949171 (release 1.0), clean checkout, at the release bar: SIGNOFF PASS
+     - +41.3 (sign-off +44.5)
+     - 0
+     - +18.4 / +10.4 (sign-off +19.4 / +9.6)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 62,069 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`top-8`, :doc:`closure-1`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt``, ``signoff-top-3.txt``, and from the closure run ``signoff-tile-4.txt`` and ``signoff-top-4.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`top-8`, :doc:`closure-1`, :doc:`release-1`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt``, ``signoff-top-3.txt``, from the closure run ``signoff-tile-4.txt`` and ``signoff-top-4.txt``, and from the release run ``signoff-tile-5.txt`` and ``signoff-top-5.txt``.
