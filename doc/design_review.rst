@@ -166,7 +166,7 @@ These cases were found by the runs and checks of the first pass through routing 
    * - The top's own cells dropped 3 to 4 mV more once the tiles had M6 straps of their own (13.7 mV at an A feeder register, 13.8 mV at a clock buffer, 0.47 points from the top's 2.5% share)
      - minor
      - The core's M5 straps stop at each macro's halo, so at 10.8 um the rows beside an SRAM or a tile ran on for up to 10.3 um past the last strap. The tiles' own M6 grid also cut the core's M6 straps at each tile. The core's M5 straps now stand at 5.4 um.
-     - Run top-6: the ir check gives 6.3 mV in the feeder channel against 13.7 mV before, and run top-7 1.17% VDD and 1.24% VSS on the final layout, both with the tiles drawing only their Liberty power. In the closure run (run top-9), with each tile drawing its own run's power, the ir check gives 1.91% VDD and 1.97% VSS, worst at tile (3,3)'s feed point, and the top's own cells at most 6.1 mV and 8.7 mV.
+     - Run top-6: the ir check gives 6.3 mV in the feeder channel against 13.7 mV before, and run top-7 1.17% VDD and 1.24% VSS on the final layout, both with the tiles drawing only their Liberty power. In the closure run (run top-9), with each tile drawing its own run's power, the ir check gives 1.91% VDD and 1.97% VSS, worst at tile (3,3)'s feed point, and the top's own cells at most 6.1 mV and 8.7 mV. The release run (run top-10) gives the same figures.
      - covered
    * - A buffer that the top's flow puts back at an input port after the last repair lay at the port and took ``res_ready``'s path to the drain to -3.2 ps
      - serious

@@ -314,16 +314,16 @@ The targets hold at SS and at FF. The flat figures are the latest clock arrival 
      - top-3
    * - Insertion through the hierarchy
      - 640 ps
-     - 439 ps
-     - 293 ps
-     - top-5
+     - 431 ps
+     - 294 ps
+     - top-10
    * - Skew through the hierarchy
      - 120 ps
-     - 73 ps
-     - 56 ps
-     - top-5
+     - 71 ps
+     - 55 ps
+     - top-10
 
-Against its targets the partition keeps 201 ps of insertion and 47 ps of skew at SS, and 347 ps and 64 ps at FF.
+Against its targets the partition keeps 209 ps of insertion and 49 ps of skew at SS, and 346 ps and 65 ps at FF (run top-10, the release run).
 
 Scan
 ----
@@ -506,7 +506,7 @@ Channels and strips
      - 34.008
      - The sequencer, register block, divider and reset synchronizers
 
-Global routing left no overflow. Its tightest place was at 125% of what detailed routing can fill, at (194, 544) um, which lies at the east side of the feeder channel of column 1's B pair, and 3.7% of the die was above 100% (run top-5). Global placement spreads the top's own logic round the macros at a density of 0.55.
+Global routing left no overflow. Its tightest place was at 125% of what detailed routing can fill, at (194, 544) um, which lies at the east side of the feeder channel of column 1's B pair, and 3.7% of the die was above 100% (run top-5). On the released layout the last global route gives 123% at (195, 519) um, in the same channel, and again 3.7% of the die above 100% (run top-10). Global placement spreads the top's own logic round the macros at a density of 0.55.
 
 Top pins
 ~~~~~~~~
@@ -544,7 +544,7 @@ The bits of each bus stand side by side in index order, pins keep at least two t
 Power grid
 ----------
 
-The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-5). The budget for static drop is 3% of a rail, of which the top takes 2.5% (17.5 mV) and the tile 0.5% (3.5 mV). The tile's grid ends on M5 straps, which are its supply pins, and the top joins them from M6. The top's grid ends on M9, whose straps lie under the bumps.
+The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-10). The budget for static drop is 3% of a rail, of which the top takes 2.5% (17.5 mV) and the tile 0.5% (3.5 mV). The tile's grid ends on M5 straps, which are its supply pins, and the top joins them from M6. The top's grid ends on M9, whose straps lie under the bumps.
 
 .. list-table:: Grid layers
    :header-rows: 1
@@ -670,23 +670,28 @@ VDD and VSS bump columns alternate every 20 um, so each net's columns stand 40 u
      - VSS
      - Limit
      - Run
-   * - Top, worst
-     - 1.95% (13.65 mV)
-     - 2.03% (14.21 mV)
+   * - Top, worst (tile (3,3)'s feed point)
+     - 1.91% (13.35 mV)
+     - 1.97% (13.80 mV)
      - 2.5%
-     - top-5
+     - top-10
    * - Top, the tiles' feed points
      - 9.6 to 13.3 mV
      - 8.2 to 13.8 mV
      -
-     - top-5
+     - top-10
+   * - Top, its own cells
+     - 6.1 mV
+     - 8.7 mV
+     -
+     - top-10
    * - Tile
      - 0.33% (2.32 mV)
      - 0.34% (2.38 mV)
      - 0.5%
-     - tile-4
+     - tile-6
 
-The top's drop analysis counts each tile at its own run's power (18.1 mW, run tile-3) and each SRAM at 8.0 mW, as if always active.
+The top's drop analysis counts each tile at its own run's power (18.1 mW, run tile-6) and each SRAM at 8.0 mW, as if always active. Together, the top's worst drop and the tile's give 2.24% on VDD and 2.31% on VSS against 3% (derived from runs top-10 and tile-6).
 
 Timing budgets
 --------------
