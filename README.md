@@ -8,38 +8,45 @@ The picture shows the placed top level: the B SRAM row across the north, the A S
 
 ![Routed top level](runs/ktc_top_route.png)
 
-The routed top level, on M1 to M7 with M8 and M9 left to the power grid (run top-5).
+The routed top level, on M1 to M7 with M8 and M9 left to the power grid. The release run (top-10) drew both pictures again, identical to these.
 
 ## Targets and results
 
-Figures come from the runs named, described in [runs/](runs/README.rst). The closure run, `make signoff` from a clean checkout of commit `d780de3` (runs tile-5 and top-9, record `closure-1`), ended in SIGNOFF PASS at both levels with every own check passing, and gives the figures below unless another run is named. Runs tile-3 and top-3 are clean builds of commit `c4072d4`, the RTL freeze; top-2 measured the channels.
+Figures come from the runs named, described in [runs/](runs/README.rst). The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `6949171` (runs tile-6 and top-10, record `release-1`), ended in SIGNOFF PASS at both levels at the release bar with every own check passing, and gives the figures below unless another run is named.
 
 Figures marked (est.) rest on the SRAM's typical-only timing view or on the tile's Liberty abstract, as the top's timing does, and are estimates. The [integration guide](doc/integration.rst) says which views and corners each figure uses.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, normal | 4,096 cycles a product | 4,096 | bench `workload` |
-| Throughput, safe | 8,192 cycles a product | 8,192 | bench `workload` |
-| Lanes a tile | 8 to 16 | 16 | bench `workload` |
-| Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-5 |
-| Setup at SS, top | 0 ps | +44.5 ps (sign-off, est.), hold +19.4 SS / +9.6 FF | top-9 |
-| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +19 ps SS / +8 ps FF in mission mode; shift setup +479 ps, hold +19 / +8 ps (est.) | top-9, `make hierarchy-check` |
-| Tile cells | about 19,000 (limit 57,000 synthesized) | 21,276 synthesized, 24,084 routed | tile-5 |
-| Top's own cells | about 25,000 (limit 75,000 synthesized) | 32,093 synthesized, 62,069 routed with scan, tree and hold cells | top-9 |
-| Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1), both within the locked outlines | tile-3, top-3 |
-| Tile channels | at most 12 um | 11.98 um | top-2 |
-| SLVT share | at most 28% | tile 14.89%, top 17.19%, in total 15.21% | top-9, `make slvt-check` |
-| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 431 ps and 71 ps at SS, 294 ps and 55 ps at FF (est.) | top-9, `make hierarchy-check` |
-| Idle power | at most 14% of full load | 3.7% (13.0 mW against 355.2 mW, standard cells, TT) | top-9, `make idle-power-check` |
-| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.33% VDD, 0.34% VSS (2.4 mV); top 1.91% VDD (13.3 mV), 1.97% VSS (13.8 mV), worst at tile (3,3)'s feed point with each tile at its own run's power; the top's own cells 6.1 mV VDD, 8.7 mV VSS (est., SRAM power from its Liberty view) | tile-5, top-9 |
-| Coverage | 90% lines and branches | tile 100% / 100% with the tile port bench (100% / 99.3% by the top-level bench alone), top 100% / 99.2% | tile-5, top-9 |
-| Mutants caught | at least 85%, control logic 70% | tile 30 of 30 with the tile port bench (93.3% by the top-level bench alone); top 30 of 30 with the white-box bench (96.7% by the design's own bench alone); control 20 of 20 each | tile-5, top-9 |
+| Throughput, normal | 4,096 cycles a product | 4,096 | top-10, bench `workload` |
+| Throughput, safe | 8,192 cycles a product | 8,192 | top-10, bench `workload` |
+| Lanes a tile | 8 to 16 | 16 | top-10, bench `workload` |
+| Setup at SS, tile | 0 ps | +40.1 ps (sign-off), hold +21.0 SS / +7.4 FF | tile-6 |
+| Setup at SS, top | 0 ps | +44.5 ps (sign-off, est.), hold +19.4 SS / +9.6 FF | top-10 |
+| Setup and hold, flat across the hierarchy | 0 ps | setup +31 ps SS, hold +19 ps SS / +8 ps FF in mission mode; shift setup +479 ps, hold +19 / +8 ps (est.) | top-10, `make hierarchy-check` |
+| Tile cells | about 19,000 (limit 57,000 synthesized) | 21,276 synthesized, 24,084 routed | tile-6 |
+| Top's own cells | about 25,000 (limit 75,000 synthesized) | 32,093 synthesized (32,057 in sign-off's count), 62,069 routed with scan, tree and hold cells | top-10 |
+| Outline | about 1.2:1 from 68% tile utilization | tile 71.496 x 72.360 um, top 477.576 x 580.770 um (1.22:1), both within the locked outlines (die 5,173.5 and 277,361.8 um2) | tile-6, top-10 |
+| Tile channels | at most 12 um | 11.976 um between the tiles' outlines, both ways | top-10 |
+| SLVT share | at most 28% | tile 14.89%, top 17.19%, in total 15.21% | top-10, `make slvt-check` |
+| Clock insertion and skew through the hierarchy | 640 ps and 120 ps | 431 ps and 71 ps at SS, 294 ps and 55 ps at FF (est.) | top-10, `make hierarchy-check` |
+| Idle power | at most 14% of full load | 3.7% (13.0 mW against 355.2 mW, standard cells, TT) | top-10, `make idle-power-check` |
+| Static IR drop | 3% a rail: top 2.5%, tile 0.5% | tile 0.33% VDD, 0.34% VSS (2.4 mV); top 1.91% VDD (13.3 mV), 1.97% VSS (13.8 mV), worst at tile (3,3)'s feed point with each tile at its own run's power; the top's own cells 6.1 mV VDD, 8.7 mV VSS (est., SRAM power from its Liberty view) | tile-6, top-10 |
+| Coverage | 90% lines and branches | tile 100% / 99.3% by the top-level bench alone; top 100% / 99.2% | tile-6, top-10 |
+| Mutants caught | at least 85%, control logic 70% | tile 28 of 30 (93.3%) by the top-level bench alone; top 29 of 30 (96.7%) by the design's own bench; control 20 of 20 each | tile-6, top-10 |
+
+At the release bar the extra benches (the tile port bench, and the white-box bench's clock gate probe) do not count, so the coverage and mutant figures above are those of the design's own top-level bench. With them, the closure run caught 30 of 30 mutants at each level and covered every branch of the tile (runs tile-5 and top-9). The outline and channel figures are read from the release run's final DEFs, and its goals check judged the die areas.
 
 ## State
 
-The design is signed off on commit `d780de3`: the closure run, `make signoff` with `--record` from a clean checkout, ended in SIGNOFF PASS at the tile and then at the top, every own check passed and failed on its damaged input, and the hand-off target built every view from the same databases (record `closure-1`). Its figures are the record in `runs/signoff.csv`. The release run at the release bar has not been run yet: the sign-off command refuses `--release` together with `--record`, since a release compares its figures with the committed record, so it follows this run (see Open).
+Release 1.0 is commit `6949171`. The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit in an empty build folder, rebuilt both levels and ended in SIGNOFF PASS at the release bar at the tile (28 checks) and then at the top (30 checks). Its record check compared every figure with the committed `runs/signoff.csv`, which the closure run on the same layout inputs (commit `d780de3`) had written. Every own check passed and failed on its damaged input, and `make handoff` built the 25 hand-off views from the same databases (record `release-1`, 4 h 35 min). The commits after 6949171 change only records and documents.
 
 Closed in this pass:
+
+- Release 1.0 (the release run above). At the release bar the extra benches do not count: the tile keeps 93.3% of mutants and 99.3% of branches by the top-level bench alone, and the top 96.7% and 99.2% by the design's own bench, each above its bar.
+- The integration guide and the specification's clock, power and routing figures now come from the release run.
+
+Closed in the closure pass (commit `d780de3`, record `closure-1`):
 
 - The locked limits carry the outlines as goals (`die_area_um2` at most 5,174 um2 for the tile and 277,362 um2 for the top); both pass in the closure run (5,173.5 and 277,361.8 um2).
 - The register block's outputs through a reset: a port reset from either reset now holds `AWREADY`, `WREADY`, `ARREADY`, `BVALID`, `RVALID` and `irq` low without a clock, and releases them through a synchronizer (commit `9f48e25`). The four-state reset bench checks them at every `clk` edge of eight reset sequences; it fails on the freeze's RTL and passes on the fix.
@@ -52,9 +59,10 @@ Closed in this pass:
 
 Open:
 
-- The release run: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that carries this record, at both levels with every own check, which then becomes release 1.0. The function checks at the release bar were run ahead of it on this pass's benches (tile 93.3% mutants and 99.3% branches, top 96.7% and 99.2%, by the design's own bench alone), and pass.
+- Mutants that the design's own bench misses, listed: the tile's survivors 3 and 25 (the remade chain parity without data bit 0, and lane 5's injection index bit 3 stuck at 1) show at no top-level port and are caught only by the tile port bench (run function-2); the top's survivor 18 (a tile clock gate's test enable stuck at 1) changes only power and is caught only by the white-box bench's probe.
+- The flat timing leaves 25 endpoints unconstrained in mission mode and 28 in shift mode, among them `axil_wdata[31:27]` and the scan inputs of the column-0 tiles; they are listed and not judged (run top-10, `make hierarchy-check`).
 - CI's time: the top's routing check takes over an hour on its own, so CI stays near 90 minutes against the 30-minute aim (run ci-1).
-- The bench's speed: its runs take 63 to 87 s in the sign-off command against about 40 s. A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
+- The bench's speed: its runs take 63 to 87 s in the sign-off command against about 40 s (73 s through the tile's run and 78 s through the top's in the release run). A profile puts 98% of the time in evaluating the design, so less idle time or faster monitors save under a second (run function-3).
 - The link runs reach inside the design, which the sign-off command allows the design's own bench nowhere, so they run in CI through `tools/run_bench.sh --white-box` and not in the sign-off command's bench, gate-level, coverage or mutant checks. The clock gate probe counts for mutants and coverage as an extra bench, but not at a release, and is not run on netlists.
 - The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates, and the top's hand-off constraints source the sign-off command's SDC procedures (`sdc.tcl`).
 
