@@ -69,7 +69,8 @@
       "+test=registers +seed=1",
       "+test=inject_passes +seed=1",
       "+test=load_buffer +seed=1",
-      "+test=infinities +seed=1"
+      "+test=infinities +seed=1",
+      "+test=edge_cases +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -291,6 +291,38 @@ module ktc_reset_tb;
     end
   end
 
+  // Output n of the table as it is now
+  function automatic logic live(int n);
+    case (n)
+      0: return ld_ready;
+      1: return res_valid;
+      4: return axil_awready;
+      5: return axil_wready;
+      6: return axil_arready;
+      7: return axil_bvalid;
+      8: return axil_rvalid;
+      9: return irq;
+      default: return 1'bx;
+    endcase
+  endfunction
+
+  // The handshakes and irq go low at either assertion, and ld_ready and res_valid at the assertion of
+  // rst_n, without a clk edge. They are sampled a sixteenth of a cycle after it, before the next edge.
+  task automatic check_assertion(input string reset_name, input bit core);
+    string low = "";
+    #(PERIOD / 16);
+    for (int n = core ? 0 : 4; n <= 9; n++) begin
+      if (n == 2 || n == 3) continue;
+      if (live(n) !== 1'b0) fail($sformatf("%s: %s is %b just after the assertion, required low before the next clk edge",
+                                           reset_name, name[n], live(n)));
+      else low = {low, " ", name[n]};
+    end
+    $display("[%0d] %s asserted, low just after:%s", edge_count, reset_name, low);
+  endtask
+
+  always @(negedge rst_n) check_assertion("rst_n", 1'b1);
+  always @(negedge axil_rst_n) check_assertion("axil_rst_n", 1'b0);
+
   // take every output once a cycle and judge it
   task automatic sample(int cycle);
     value[0] = 32'(ld_ready);
@@ -615,12 +647,23 @@ module ktc_reset_tb;
     // assert in a cycle with the given axil_phase, hold for the minimum, release
     while (axil_phase !== phase) step();
     drop_requests();
-    if (core) rst_n = 1'b0;
-    else axil_rst_n = 1'b0;
+    if (core) begin
+      if (ld_ready !== 1'b1) fail($sformatf("%s: ld_ready is %b before the assertion, expected high", reset_name, ld_ready));
+      ld_valid = 1'b1;
+      rst_n = 1'b0;
+    end else begin
+      axil_rst_n = 1'b0;
+    end
     assert_edge = edge_count + 1;
-    $display("[%0d] %s asserted after this edge, axil_phase %0d, irq %b, bvalid %b, rvalid %b", edge_count, reset_name,
-             phase, irq, axil_bvalid, axil_rvalid);
-    step(core ? CORE_RESET_CYCLES : BLOCK_RESET_CYCLES);
+    $display("[%0d] %s asserted after this edge, axil_phase %0d, irq %b, bvalid %b, rvalid %b, ld_valid %b", edge_count,
+             reset_name, phase, irq, axil_bvalid, axil_rvalid, ld_valid);
+
+    // withdraw the load word offered across the assertion once that edge has passed
+    step();
+    ld_valid = 1'b0;
+    if (load_edge == assert_edge) fail($sformatf("%s: a load word taken at edge %0d, the first after the assertion", reset_name,
+                                                 assert_edge));
+    step((core ? CORE_RESET_CYCLES : BLOCK_RESET_CYCLES) - 1);
     release_edge = edge_count;
     release_irq = core;
     if (core) rst_n = 1'b1;

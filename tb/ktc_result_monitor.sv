@@ -89,8 +89,8 @@ module ktc_result_monitor #(
     queue_flip_bit.push_back(flip_bit);
   endfunction
 
-  // Forget the products in flight after a core reset. A word may still pass on the first edge after
-  // the assertion, since res_valid falls only then, so that edge is not checked.
+  // Forget the products in flight after a core reset. The first edge after the assertion is not
+  // checked, because the sample before it may have been taken before the assertion.
   function automatic void flush();
     queue_case.delete();
     queue_product.delete();

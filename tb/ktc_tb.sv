@@ -206,6 +206,21 @@ module ktc_tb;
     end
   end
 
+  // AXI4-Lite inputs change only after the clk edges that axil_phase marks, as the
+  // multicycle paths of the mission constraints on these ports assume
+  logic [64:0] axil_inputs_before = '0;
+  logic axil_phase_before = 0;
+
+  always @(negedge clk) begin
+    logic [64:0] axil_inputs;
+    axil_inputs = {axil_awvalid, axil_awaddr, axil_wvalid, axil_wdata, axil_wstrb, axil_bready, axil_arvalid,
+                   axil_araddr, axil_rready};
+    if (rst_n === 1'b1 && axil_rst_n === 1'b1 && axil_inputs !== axil_inputs_before && axil_phase_before !== 1'b1)
+      fail("an AXI4-Lite input changed after a clk edge that axil_phase did not mark");
+    axil_inputs_before = axil_inputs;
+    axil_phase_before = axil_phase;
+  end
+
   // ---------------------------------------------------------------------------------------------
   // reset and handshake rules at the ports
 
@@ -1417,6 +1432,7 @@ module ktc_tb;
   localparam logic [5:0] UNCORRECTABLE = 6'h08;
   localparam logic [1:0] KIND_RESULT = 2'd1;
   localparam logic [1:0] KIND_A_WORD = 2'd2;
+  localparam logic [1:0] KIND_DROP = 2'd3;
 
   function automatic logic [31:0] inject_value(logic [15:0] tiles, logic [1:0] kind, logic [7:0] position,
                                                bit once = 0);
@@ -1807,6 +1823,199 @@ module ktc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // edge cases: the ports at a core reset, events across it, odd tiles of an uncorrectable half
+
+  localparam int READY_RISE_EDGES = 7;
+
+  realtime rise_time = 0;
+  always @(posedge clk) rise_time = $realtime;
+
+  // ports seen around the last assertion of rst_n
+  logic ld_ready_at_assertion, res_valid_at_assertion;
+  bit   load_taken, result_taken;
+
+  // Assert rst_n a fraction of a cycle after the last clk edge, from a drive point. The ports are
+  // sampled just after the assertion and again just before the next edge, where the router and
+  // the chip would take a transfer. Returns at the drive point after that edge.
+  task automatic core_reset_at(input real fraction);
+    #(rise_time + period * fraction - $realtime);
+    rst_n = 0;
+    loader.abort = 1;
+    monitor.flush();
+    core_products = 0;
+    #(period / 32);
+    ld_ready_at_assertion = ld_ready;
+    res_valid_at_assertion = res_valid;
+    #(rise_time + period * 15 / 16 - $realtime);
+    load_taken = ld_valid === 1'b1 && ld_ready !== 1'b0;
+    result_taken = res_ready === 1'b1 && res_valid !== 1'b0;
+    step();
+  endtask
+
+  // Three drops in row r leave one clean result there, so no output of that row has a majority in
+  // either rerun half. One drop in row r2 makes tile (r2,c2) odd in every vote of its row.
+  task automatic edge_odd_tile(input int c, input int p);
+    int r = $urandom_range(3, 0);
+    int r2 = (r + $urandom_range(3, 1)) % 4;
+    int c2 = $urandom_range(3, 0);
+    logic [15:0] odd = 16'(1 << (4 * r2 + c2));
+    logic [31:0] inject = inject_value((16'h7 << (4 * r)) | odd, KIND_DROP, 8'd0);
+    int number = core_products;
+    string what = $sformatf("tiles (%0d,0..2) and (%0d,%0d) dropped in a safe product", r, r2, c2);
+
+    $display("[%0d] %s: loading", edge_count, what);
+    reg_write(CTRL, 32'h4);
+    reg_write(INJECT, inject);
+    send_product(c, p, 16'hF << (4 * r));
+    wait_drained(monitor.products_done + 1, what);
+    step(16);
+    reg_expect(FAULT_COUNTS, 32'h0200_0002, {what, ", FAULT_COUNTS"});
+    reg_expect(IRQ_STATUS, DONE | UNCORRECTABLE, {what, ", IRQ_STATUS"});
+    reg_expect(FAULT_TILES, odd, {what, ", FAULT_TILES"});
+    reg_expect(LINK_TILES, 0, {what, ", LINK_TILES"});
+    reg_expect(LAST_PRODUCT, {13'b0, 3'b111, 16'(number)}, {what, ", LAST_PRODUCT"});
+    reg_expect(INJECT, inject, {what, ", INJECT"});
+    clear_faults(what);
+    $display("[%0d] %s checked: FAULT_TILES %04h", edge_count, what, odd);
+  endtask
+
+  // Count the edges after the release until ld_ready rises, from the drive point after the
+  // release; returns at the drive point after that edge
+  task automatic ready_rise(input string what);
+    int edges = 0;
+    while (ld_ready !== 1'b1 && edges < 40) begin
+      step();
+      edges++;
+    end
+    if (edges != READY_RISE_EDGES)
+      fail($sformatf("%s: ld_ready rises at edge %0d after the release of rst_n, expected edge %0d", what, edges,
+                     READY_RISE_EDGES));
+    else $display("[%0d] %s: ld_ready rises at edge %0d after the release", edge_count, what, edges);
+  endtask
+
+  // A load word offered to the ready port when rst_n falls, then halves ended by ld_last on word 2
+  // with rst_n asserted 1 to 4 edges after the edge that takes that word
+  task automatic edge_load_port(input int c, input int p);
+    logic [31:0] products;
+    string what = "rst_n with a load word offered";
+
+    reg_write(IRQ_STATUS, '1);
+    reg_read(PRODUCTS, products);
+    wait_loaded();
+    if (ld_ready !== 1'b1) fail($sformatf("%s: ld_ready is %b before the assertion", what, ld_ready));
+    loader.present(load_base(c, p), 0);
+    core_reset_at(0.6);
+    if (ld_ready_at_assertion !== 1'b0) fail($sformatf("%s: ld_ready is %b just after rst_n fell", what, ld_ready_at_assertion));
+    if (load_taken) fail($sformatf("%s: a load word is taken at the first edge after rst_n fell", what));
+    $display("[%0d] %s: ld_ready %b after the assertion, word taken at the next edge %b", edge_count, what,
+             ld_ready_at_assertion, load_taken);
+    release_after(CORE_RESET_CYCLES, 1, 0);
+    ready_rise(what);
+
+    for (int k = 1; k <= 4; k++) begin
+      string step_what = $sformatf("rst_n after edge t+%0d, t taking a load error word", k);
+      loader.send(load_base(c, p), 3, 2);
+      step(k);
+      core_reset_at(k % 2 ? 0.3 : 0.7);
+      release_after(CORE_RESET_CYCLES, 1, 0);
+      if (k == 4) ready_rise(step_what);
+      step(16);
+      reg_expect(IRQ_STATUS, LOAD_ERROR, {step_what, ", IRQ_STATUS"});
+      reg_expect(PRODUCTS, products, {step_what, ", PRODUCTS"});
+      reg_write(IRQ_STATUS, '1);
+      $display("[%0d] %s checked", edge_count, step_what);
+    end
+  endtask
+
+  // rst_n asserted while the result port drains with res_ready high
+  task automatic edge_result_port(input int c, input int p);
+    int start;
+    string what = "rst_n during a drain";
+
+    reg_write(CTRL, 0);
+    send_product(c, p);
+    start = edge_count;
+    while (monitor.word < 100 && edge_count - start < 20000) step();
+    if (res_valid !== 1'b1 || res_ready !== 1'b1)
+      fail($sformatf("%s: res_valid %b res_ready %b before the assertion", what, res_valid, res_ready));
+    core_reset_at(0.4);
+    if (res_valid_at_assertion !== 1'b0)
+      fail($sformatf("%s: res_valid is %b just after rst_n fell", what, res_valid_at_assertion));
+    if (result_taken) fail($sformatf("%s: a result word is handed out at the first edge after rst_n fell", what));
+    $display("[%0d] %s: res_valid %b after the assertion, word handed out at the next edge %b", edge_count, what,
+             res_valid_at_assertion, result_taken);
+    release_after(CORE_RESET_CYCLES, 1, 0);
+    step(16);
+    if (res_valid !== 1'b0) fail($sformatf("%s: res_valid is %b after the release with nothing to drain", what, res_valid));
+  endtask
+
+  // rst_n asserted k edges after the edge that takes a product's last word. Odd k run a product with
+  // one tile dropped, so that LAST_PRODUCT differs from the product before.
+  task automatic edge_drained_product(input int c, input int p, input int k);
+    bit faulty = k % 2;
+    int tile = $urandom_range(15, 0);
+    logic [15:0] nan_tiles = faulty ? 16'(1 << tile) : 16'h0;
+    logic [31:0] last = faulty ? 32'h0004_0000 : 32'h0;
+    logic [5:0] causes = faulty ? DONE | LINK : DONE;
+    logic [31:0] products;
+    logic [31:0] previous;
+    int total = monitor.products_done + 1;
+    int start;
+    int t;
+    string what = $sformatf("rst_n after edge t+%0d, t taking the last result word", k);
+
+    reg_write(CTRL, 0);
+    reg_write(IRQ_ENABLE, DONE);
+    reg_write(INJECT, faulty ? inject_value(nan_tiles, KIND_DROP, 8'd0) : 32'h0);
+    reg_write(IRQ_STATUS, '1);
+    reg_expect(IRQ_STATUS, 0, {what, ", IRQ_STATUS before"});
+    reg_read(PRODUCTS, products);
+    reg_read(LAST_PRODUCT, previous);
+    if (previous === last) fail($sformatf("%s: LAST_PRODUCT already reads %s before the product", what, hex(last)));
+    send_product(c, p, nan_tiles);
+
+    // stop at the drive point after the edge of res_last
+    start = edge_count;
+    while (monitor.word < 500 && edge_count - start < 20000) step();
+    wait (monitor.products_done == total);
+    t = monitor.last_edges[monitor.last_edges.size() - 1];
+    #(period / 16);
+    step(k);
+    if (edge_count != t + k) fail($sformatf("%s: reached edge %0d, %0d after the last word", what, edge_count, edge_count - t));
+    core_reset_at(k % 2 ? 0.7 : 0.3);
+    release_after(CORE_RESET_CYCLES, 1, 0);
+    step(16);
+    reg_expect(PRODUCTS, products + 1, {what, ", PRODUCTS"});
+    reg_expect(IRQ_STATUS, causes, {what, ", IRQ_STATUS"});
+    reg_expect(LAST_PRODUCT, last, {what, ", LAST_PRODUCT"});
+    expect_irq(causes, DONE, what);
+    reg_write(INJECT, 0);
+    $display("[%0d] %s checked against PRODUCTS %0d, LAST_PRODUCT %s", edge_count, what, products + 1, hex(last));
+  endtask
+
+  task automatic run_edge_cases();
+    int w;
+    int safe = -1;
+    int normal = -1;
+    read_case("workload", w);
+    if (w < 0) return;
+    safe = find_product(w, 32'h4);
+    normal = find_product(w, 32'h0);
+    if (safe < 0 || normal < 0) begin
+      fail("workload lacks a clean safe and a clean normal BF16 product");
+      return;
+    end
+    watchdog_edges = 100000;
+    loader.junk = 1;
+    loader.gap_percent = 0;
+    monitor.ready_percent = 100;
+    edge_odd_tile(w, safe);
+    edge_load_port(w, normal);
+    edge_result_port(w, normal);
+    for (int k = 0; k < 3; k++) edge_drained_product(w, normal, k);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // main
 
   initial begin
@@ -1847,6 +2056,7 @@ module ktc_tb;
       "link_b": run_links(1);
       "link_chain": run_links(2);
       "late_pair": run_late_pair();
+      "edge_cases": run_edge_cases();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(32);
