@@ -6,7 +6,9 @@
 # Runs tb/ktc_reset_tb.sv in poppy from an unknown state, once for each reset
 # sequence, and fails on a control output of ktc_top that is still X or Z once the
 # specification needs it known, on an AXI4-Lite handshake or irq that is not low
-# through a reset, and on a first access after a reset that is not handled normally.
+# from the assertion of either reset until its release, on ld_ready or res_valid that
+# is not low from the assertion of rst_n, and on a first access after a reset that is
+# not handled normally.
 # RTL_DIR (rtl by default) lets a damaged copy be run.
 set -uo pipefail
 

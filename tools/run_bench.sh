@@ -23,6 +23,7 @@ runs=(
   "+test=inject_passes +seed=1"
   "+test=load_buffer +seed=1"
   "+test=infinities +seed=1"
+  "+test=edge_cases +seed=1"
 )
 white_box_runs=(
   "+test=workload"
