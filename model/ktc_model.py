@@ -610,13 +610,13 @@ def run_safe(golden, injection, link=None):
                         outcome.results[row][column] = value
                         for c in odd:
                             odd_tiles |= tile_bit(r, c)
+        outcome.fault_tiles |= odd_tiles
         if no_majority:
             outcome.uncorrectable += 1
             outcome.faulty = True
             outcome.irq |= IRQ_UNCORRECTABLE
         elif odd_tiles:
             outcome.corrected += 1
-            outcome.fault_tiles |= odd_tiles
             outcome.irq |= IRQ_CORRECTED
         else:
             outcome.transient += 1

@@ -83,7 +83,7 @@ module ktc_drain
 
   // FIFO: shift towards entry 0 on a transfer, put the read word into the
   // first free entry
-  assign pop = fifo_valid[0] & res_ready;
+  assign pop = res_valid & res_ready;
 
   always_comb begin
     for (int n = 0; n < DEPTH; n++) begin
@@ -124,7 +124,9 @@ module ktc_drain
     end
   end
 
-  assign res_valid = fifo_valid[0];
+  // Gate res_valid with the core reset, which asserts without a clock, so that
+  // no word is handed out at the edge that clears the drain.
+  assign res_valid = rst_n & fifo_valid[0];
   assign res_data = fifo_data[0];
   assign res_last = fifo_last[0];
 

@@ -62,8 +62,10 @@ module ktc_loader
   logic [1:0]           spare_format;
   logic                 spare_safe;
 
-  assign ld_ready = port_ready;
-  assign port_accept = ld_valid & port_ready;
+  // Gate ld_ready with the core reset, which asserts without a clock, so that
+  // no word is accepted at the edge that clears the loader.
+  assign ld_ready = rst_n & port_ready;
+  assign port_accept = ld_valid & ld_ready;
   assign accept = held_valid & enable & ~half_state[fill_half][1];
   assign advance = ~held_valid | accept;
   assign spare_valid_next = ~advance & (spare_valid | port_accept);

@@ -5,7 +5,6 @@ module ktc_regs (
   input  logic        axil_rst_n,
   input  logic        port_rst_n,
   input  logic        clk,
-  input  logic        core_rst_n,
   input  logic        axil_phase,
   input  logic        awvalid,
   output logic        awready,
@@ -81,8 +80,14 @@ module ktc_regs (
   // after the clk flops have taken their new values. Everything that the
   // register block samples is therefore written only on the clk edges
   // between two axil_clk edges (axil_phase low). A window holds the events
-  // of the axil_phase cycle before such an edge and of the cycle after it,
-  // so two count bits are enough.
+  // of the axil_phase cycle before such an edge and of the cycle after it.
+  //
+  // A core reset holds axil_phase low and stops axil_clk but not the
+  // collector, so the events raised before it are handed over after the
+  // release. A window that no axil_clk edge has taken is kept, and the events
+  // of each further low edge are added to it. Only write-back, whose reset
+  // comes a cycle late, still raises events then, so the count stays below
+  // four.
 
   logic [COUNTED-1:0]      counted_event;
   logic [COUNTED-1:0]      early_counted;
@@ -100,13 +105,14 @@ module ktc_regs (
   logic [15:0]             window_link_tiles;
   logic [18:0]             window_last_product;
   logic [11:0]             status_sample;
+  logic                    window_held;
 
   assign counted_event = {evt_uncorrectable, evt_corrected, evt_transient, evt_mismatch, evt_done};
 
   // Hold the events of the axil_phase cycle. Clearing during a register
   // block reset drops the events that occur meanwhile.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !axil_rst_n) begin
+    if (!axil_rst_n) begin
       early_counted <= '0;
       early_link <= 1'b0;
       early_load_error <= 1'b0;
@@ -129,15 +135,29 @@ module ktc_regs (
     end
   end
 
+  // mark a window that waits for its axil_clk edge
+  always_ff @(posedge clk) begin
+    window_held <= !axil_phase;
+  end
+
   // close the window between two axil_clk edges
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !axil_rst_n) begin
+    if (!axil_rst_n) begin
       window_count <= '0;
       window_link <= 1'b0;
       window_load_error <= 1'b0;
       window_inject_used <= 1'b0;
       window_fault_tiles <= '0;
       window_link_tiles <= '0;
+    end else if (!axil_phase && window_held) begin
+      for (int e = 0; e < COUNTED; e++) begin
+        window_count[e] <= window_count[e] + {1'b0, counted_event[e]};
+      end
+      window_link <= window_link | evt_link;
+      window_load_error <= window_load_error | evt_load_error;
+      window_inject_used <= window_inject_used | evt_inject_used;
+      window_fault_tiles <= window_fault_tiles | evt_fault_tiles;
+      window_link_tiles <= window_link_tiles | evt_link_tiles;
     end else if (!axil_phase) begin
       for (int e = 0; e < COUNTED; e++) begin
         window_count[e] <= {1'b0, early_counted[e]} + {1'b0, counted_event[e]};
@@ -152,7 +172,11 @@ module ktc_regs (
 
   always_ff @(posedge clk) begin
     if (!axil_phase) begin
-      window_last_product <= evt_done ? evt_last_product : early_last_product;
+      if (evt_done) begin
+        window_last_product <= evt_last_product;
+      end else if (!window_held) begin
+        window_last_product <= early_last_product;
+      end
       status_sample <= {status[17:16], status[12:8], status[4:0]};
     end
   end

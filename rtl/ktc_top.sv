@@ -150,7 +150,6 @@ module ktc_top
     .axil_rst_n(axil_sync_rst_n),
     .port_rst_n(port_sync_rst_n),
     .clk(clk),
-    .core_rst_n(core_rst_n),
     .axil_phase(axil_phase),
     .awvalid(axil_awvalid),
     .awready(axil_awready),

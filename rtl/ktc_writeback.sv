@@ -356,7 +356,7 @@ module ktc_writeback
       evt_uncorrectable <= pass_end && rerun && quarter[1] && no_majority;
       evt_corrected <= pass_end && rerun && quarter[1] && !no_majority && odd_tiles != '0;
       evt_transient <= pass_end && rerun && quarter[1] && !no_majority && odd_tiles == '0;
-      evt_fault_tiles <= pass_end && rerun && quarter[1] && !no_majority ? odd_tiles : '0;
+      evt_fault_tiles <= pass_end && rerun && quarter[1] ? odd_tiles : '0;
     end
   end
 
