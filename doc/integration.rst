@@ -47,7 +47,7 @@ These ports face the NoC router two partitions away and run on ``clk``.
 Register block
 ~~~~~~~~~~~~~~
 
-The AXI4-Lite slave runs on ``axil_clk``, which is internal (``clk`` divided by two, 1,801.8 ps). You sample and drive these ports on the ``clk`` edges at which ``axil_phase`` was high in the cycle before, as :doc:`interface` describes, and their budgets count against ``axil_clk``.
+The AXI4-Lite slave runs on ``axil_clk``, which is internal (``clk`` divided by two, 1,801.8 ps). You sample and drive these ports and ``irq`` on the ``clk`` edges at which ``axil_phase`` was high in the cycle before, as :doc:`interface` describes. Their budgets count from the mean ``clk`` arrival, as those of the load ports do, and a transfer has two ``clk`` cycles, from one marked edge to the next.
 
 .. list-table::
    :header-rows: 1
@@ -59,17 +59,17 @@ The AXI4-Lite slave runs on ``axil_clk``, which is internal (``clk`` divided by 
      - Budget, max / min (ps)
    * - ``axil_awvalid``, ``axil_awaddr``, ``axil_wvalid``, ``axil_wdata``, ``axil_wstrb``, ``axil_bready``, ``axil_arvalid``, ``axil_araddr``, ``axil_rready``
      - in
-     - ``axil_clk``
+     - ``clk``, marked edges
      - east, beside the array, M4
      - 720 / 0
    * - ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_bresp``, ``axil_arready``, ``axil_rvalid``, ``axil_rdata``, ``axil_rresp``
      - out
-     - ``axil_clk``
+     - ``clk``, marked edges
      - east, beside the array, M4
      - 720 / 0
    * - ``irq``
      - out
-     - ``axil_clk``
+     - ``clk``, marked edges
      - east, beside the array, M4
      - 320 / 0
    * - ``axil_phase``
@@ -106,18 +106,23 @@ Clock, resets and test
      - east, beside the array, M4
      - at most 450 ps to the synchronizer, no hold check
      - at most 3,000 ps, no hold check
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - south, east of the result SRAMs, M5
      - held low
-     - held high, budget 2,000 / 0 ps
+     - 2,000 / 0 ps
+   * - ``test_mode``
+     - in
+     - south, east of the result SRAMs, M5
+     - held low
+     - held high
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
      - south, east of the result SRAMs, M5
      - at most 900.9 ps of wire and logic, no hold check
      - 2,000 / 0 ps
 
-In shift mode every port but the two resets has 2,000 ps on each side, 40% of the shift period. The spans of each group along its edge are given in the Floorplan section of :doc:`specification`. Buses keep their bits side by side in index order.
+In shift mode every port but the two resets and ``test_mode`` has 2,000 ps on each side, 40% of the shift period. The spans of each group along its edge are given in the Floorplan section of :doc:`specification`. Buses keep their bits side by side in index order.
 
 The constraints take their reference from the sign-off command's procedure ``at_mean_arrival``, which places each budget at the mean clock arrival of the partition's registers once the tree is built. If you time the partition with other procedures, give the budgets the same reference.
 
@@ -197,12 +202,10 @@ Resets
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register block. Each is asserted asynchronously and released through a two-flop synchronizer in the control strip at the east of the array. Their order and minimum lengths are given in the Resets section of :doc:`specification`, which is the one you must follow. The synchronizers stay off the scan chains, and ``test_mode`` bypasses them in shift mode, where the tester holds both resets steady while the chains shift.
 
-A power-on core reset stops ``axil_clk``, so ``irq`` and the AXI4-Lite responses are unknown until the register block has been reset. Ignore ``irq`` until ``axil_rst_n`` has been released for two ``axil_clk`` edges (see Open items).
-
 Scan
 ----
 
-Every register but the two reset synchronizers lies on one of twenty chains, each on one clock, so none needs a lockup latch. Chain ``k`` of the four tiles of row ``r`` forms chain ``4r+k``, and the top's own registers form chains 16 to 19.
+Every register but the three reset synchronizers (the core's, the register block's and the port reset's) lies on one of twenty chains, each on one clock, so none needs a lockup latch. Chain ``k`` of the four tiles of row ``r`` forms chain ``4r+k``, and the top's own registers form chains 16 to 19.
 
 .. list-table::
    :header-rows: 1

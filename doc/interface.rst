@@ -105,6 +105,8 @@ A transfer happens on a rising ``clk`` edge with ``ld_valid`` and ``ld_ready`` b
      - The port's two-word input buffer takes up to two more words of the next half, and ``ld_ready`` then stays low until a half is released.
    * - ``ld_valid`` low for any number of cycles
      - The load simply waits.
+   * - ``ld_valid`` withdrawn before a transfer
+     - No word is taken.
 
 Result port
 ~~~~~~~~~~~
@@ -138,7 +140,7 @@ All registers are 32 bits, at word addresses, on ``axil_clk``. Unlisted bits rea
      - ``STATUS``
      - RO
      - 0
-     - For half ``h`` at bit ``8h``: [1:0] state (0 empty, 1 loading, 2 full, 3 computing), [3:2] format, [4] safe. Format and safe keep the values of the half's last load while it is empty. [16] next half the loader fills. [17] drain active.
+     - For half ``h`` at bit ``8h``: [1:0] state (0 empty, 1 loading, 2 full, 3 computing), [3:2] format, [4] safe. Format and safe keep the values of the half's last load, complete or discarded, while it is empty, and a core reset clears them. [16] the half that the loader is filling or fills next, which changes when a half is complete. [17] drain active.
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -163,7 +165,7 @@ All registers are 32 bits, at word addresses, on ``axil_clk``. Unlisted bits rea
      - ``FAULT_COUNTS``
      - RO, a write clears
      - 0
-     - [7:0] mismatched halves, [15:8] transient, [23:16] corrected, [31:24] uncorrectable, each saturating at 255
+     - [7:0] mismatched halves, [15:8] transient, [23:16] corrected, [31:24] uncorrectable, each saturating at 255. A write clears the counts whose bytes ``WSTRB`` selects.
    * - 0x020
      - ``INJECT``
      - RW
@@ -180,6 +182,8 @@ All registers are 32 bits, at word addresses, on ``axil_clk``. Unlisted bits rea
      - 0
      - Of the last drained product: [15:0] product number, [16] safe, [17] rerun, [18] faulty
 
+A read returns the register as it stood before the edge that accepts its address. A drain shows in ``DONE``, ``PRODUCTS`` and ``LAST_PRODUCT`` from the first ``axil_clk`` edge at least two ``clk`` edges after its last transfer, and every fault event of a product shows before its drain ends.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -189,7 +193,7 @@ Where requests meet
    * - Case
      - Outcome
    * - ``CTRL`` written while a half is loading
-     - The write applies to the first half whose first word is accepted on a ``clk`` edge after the ``axil_clk`` edge that raises ``BVALID``. The half being loaded keeps its format and mode.
+     - The write applies to the first half whose first word the load port takes on a ``clk`` edge after the ``axil_clk`` edge that raises ``BVALID``. The half being loaded keeps its format and mode.
    * - ``CTRL`` written while a product computes
      - No effect on that product or on a loaded half.
    * - ``INJECT`` written during a pass
@@ -200,10 +204,12 @@ Where requests meet
      - Decided by the vote of that rerun, with no further rerun.
    * - A hardware event and a W1C write of the same bit on one edge
      - The bit is set.
+   * - A write of ``FAULT_COUNTS`` and a count event on one edge
+     - The event is counted after the clear.
    * - A read and a write of one register accepted on one edge
      - The read returns the value before the write.
    * - Write address and write data on different edges
-     - The write happens on the edge at which both have been accepted. Each channel accepts one beat and then waits for the response to be taken.
+     - The write happens on the edge at which both have been accepted. Each channel accepts one beat and then waits for the response to be taken. The read address channel likewise accepts one address and then waits for its data to be taken.
    * - ``rst_n`` or ``axil_rst_n`` asserted during an AXI4-Lite transfer
      - The transfer ends and gets no response, and the master must drop it. A write whose address and data have both been accepted has changed its register. Any other write is dropped without effect. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID``, ``RVALID`` and ``irq`` are low from the assertion until the port reset is released, as given in :doc:`specification` under Resets.
    * - ``rst_n`` alone while ``irq`` is high

@@ -157,7 +157,7 @@ Products
 
 The loader fills the two operand halves in turn, 0, 1, 0 and so on. A product is the content of one half. Products are numbered from 0 after a core reset, and product ``n`` uses operand half ``n mod 2`` and result buffer ``n mod 2``.
 
-A product starts when its half is full, its result buffer has been drained, and the passes ahead of it have been issued. The array then never stalls inside a pass, and passes follow each other without a gap. The format and mode of a product are copied from ``CTRL`` when the loader accepts the first word of its half, and are kept with the half.
+A product starts when its half is full, its result buffer has been drained, and the passes ahead of it have been issued. The array then never stalls inside a pass, and passes follow each other without a gap. The format and mode of a product are copied from ``CTRL`` when the load port takes the first word of its half, and are kept with the half.
 
 A half is released to the loader after the last result of its product, and of any rerun, has been compared and written. Results are drained in product order.
 
@@ -196,7 +196,7 @@ A flagged result is left out of the vote, so a wrong operand that reached severa
    * - Vote results over the half
      - Outcome
    * - Some output without a majority
-     - Uncorrectable: the product is marked faulty.
+     - Uncorrectable: the product is marked faulty, and every odd tile is recorded in ``FAULT_TILES``.
    * - Otherwise, some odd tile
      - Corrected: every odd tile is recorded in ``FAULT_TILES``.
    * - Otherwise
@@ -217,7 +217,7 @@ Every parity failure at a tile's input sets that tile's bit in ``LINK_TILES``, i
 Fault injection
 ~~~~~~~~~~~~~~~
 
-``INJECT`` selects a set of tiles and one kind. It is sampled when each pass starts and holds for that whole pass. With ``ONCE`` set it is used by the next pass only, and its ``KIND`` then reads 0.
+``INJECT`` selects a set of tiles and one kind. A pass uses ``INJECT`` as it stood before the ``clk`` edge on which the pass starts, and keeps that value for the whole pass. For a half that waits for nothing else, that edge is the third ``clk`` edge after its last word is taken. With ``ONCE`` set it is used by the next pass only, and its ``KIND`` then reads 0.
 
 .. list-table:: Injection kinds
    :header-rows: 1
@@ -225,7 +225,7 @@ Fault injection
    * - Kind
      - Effect in each selected tile
    * - 1, result
-     - Bit ``BIT`` (0 to 31) of every result is inverted before its parity is made, so only a comparison finds it.
+     - Bit ``BIT`` mod 32 of every result is inverted before its parity is made, so only a comparison finds it.
    * - 2, A word
      - Bit ``BIT`` (0 to 255) of the forwarded A word is inverted after its parity is made, so every tile east of it sees a link fault. Each selected tile of a row inverts the same bit, so a tile sees the fault only when an odd number of selected tiles lie west of it in its row: two cancel.
    * - 3, drop
@@ -244,7 +244,7 @@ Resets
      - What it does
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Empties both operand halves and result buffers, stops every pass, clears the sequencer, loader, feeders, write-back and drain, resets the control pipeline of every tile (whose clock enables are forced on meanwhile), restarts product numbering, and holds the divider, so ``axil_clk`` stops and ``axil_phase`` stays low. It ends any AXI4-Lite transfer through the port reset, and the register block keeps its contents. ``ld_ready`` and ``res_valid`` are low from the first ``clk`` edge after assertion until the reset has been released for 4 cycles.
+     - Empties both operand halves and result buffers, stops every pass, clears the sequencer, loader, feeders, write-back and drain, resets the control pipeline of every tile (whose clock enables are forced on meanwhile), restarts product numbering, and holds the divider, so ``axil_clk`` stops and ``axil_phase`` stays low. It ends any AXI4-Lite transfer through the port reset, and the register block keeps its contents. Words waiting in the load port's input buffer are cleared with the loader, and their load errors are not reported. ``ld_ready`` and ``res_valid`` are low from the assertion, and ``ld_ready`` rises at the seventh ``clk`` edge after the release.
    * - ``axil_rst_n``
      - 8 ``clk`` cycles while ``rst_n`` is high
      - Returns every register to its reset value and ends any AXI4-Lite transfer through the port reset. Events that occur meanwhile are lost. The core keeps running, and products whose loading starts later take the reset ``CTRL`` value.
@@ -714,7 +714,7 @@ Both levels are timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
    * - Boundary
      - A ``BUFx4_ASAP7_75t_R`` drives every input, and every output drives 5 fF
    * - Mode pins
-     - ``scan_en`` and ``test_mode`` low in mission mode and high in shift mode
+     - ``test_mode`` low in mission mode and high in shift mode, ``scan_en`` low in mission mode and timed as a port in shift mode
 
 The SRAM has a typical view only, so its own delays get twice the margin of the other cells, and every path through it remains an estimate at SS and FF.
 
@@ -737,11 +737,11 @@ Top ports
      - 430 / 0
      - 443.9
    * - AXI4-Lite inputs and outputs
-     - ``axil_clk``
+     - ``clk``, two cycles
      - 720 / 0
      - 1,054.8
    * - ``irq`` out
-     - ``axil_clk``
+     - ``clk``, two cycles
      - 320 / 0
      - 1,454.8
    * - ``scan_in``, ``scan_out`` in mission mode
@@ -752,7 +752,7 @@ Top ports
      - none
      - at most 450 to the synchronizers, no hold check
      -
-   * - Every port but the resets, in shift mode
+   * - Every port but the resets and ``test_mode``, in shift mode
      - ``clk``
      - 2,000 / 0
      - 2,973
@@ -762,6 +762,8 @@ Top ports
      -
 
 The load and result ports face the NoC router two partitions away. ``axil_phase`` is launched by ``clk`` and has the budget of the other ``clk`` ports, because it can't meet 720 ps in a ``clk`` cycle. The scan ports carry no data in mission mode, so there they are only bounded to one cycle of wire and logic, and the bound leaves out clock latency because the chain ends sit up to a whole tile tree below the top's clock. In shift mode the tester takes 40% of the period on each side.
+
+Every port budget counts from the mean ``clk`` arrival at the registers. The AXI4-Lite ports and ``irq`` are driven and sampled only at the ``clk`` edges that ``axil_phase`` marks, so they have two ``clk`` cycles from one marked edge to the next, and their hold checks stay on the launching edge. The register block's registers are clocked through the divider, about 285 ps after the mean ``clk`` arrival at SS (run top-11), so hold buffers at the register block's inputs meet the 0 ps minimum. ``scan_en`` is timed in shift mode like every other port, through the tree that the placement stage builds for it.
 
 Tile ports
 ~~~~~~~~~~
@@ -810,4 +812,4 @@ Repair margins
 
 The top's larger hold margin covers the tile's views, whose hold figures leave out the 5% derate on the tile's own tree and paths. The last design repair of the tile, after global routing, keeps a 15% slew margin for the extracted wires (run tile-3).
 
-At the top, setup repair on the global routes works to a 30 ps margin, the margin that the routed top keeps in sign-off (run top-6). The top's mission constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow's repairs give their nets no slew. An ECO stage on the routed database therefore lifts that case analysis, extracts the routed wires and moves the driver of every pin within 5% of the 320 ps slew limit to a faster threshold flavour of the same cell, which has the same layout, so that no wire or cell moves (run top-8).
+At the top, setup repair on the global routes works to a 30 ps margin, the margin that the routed top keeps in sign-off (run top-6). The top's mission constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow's repairs give their nets no slew. Left to the repairs, the buffers on ``scan_en`` form chains over 60 deep, so the placement stage replaces them by a tree that groups the net's 10,084 loads by place, 24 to a leaf buffer (683 buffers in 6 levels, run top-11), and the tile's scan enable gets its own port buffer. An ECO stage on the routed database therefore lifts that case analysis, extracts the routed wires and moves the driver of every pin within 5% of the 320 ps slew limit to a faster threshold flavour of the same cell, which has the same layout, so that no wire or cell moves (run top-8).
