@@ -11,16 +11,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the scan enable high: this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # boundary cells of the neighbouring tiles and of the top
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# Every port, chains included
+# Every port, chains and scan enable included
 #
 # The tester's budget at the top is 40% of the shift period on each side, and the
 # tile takes the same 2 ns, since its chains join those of its neighbours.

@@ -32,7 +32,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]
-set register [at_mean_arrival axil_clk]
 
 # Load and result ports, toward the NoC router two partitions away
 set core_in [get_ports {ld_valid ld_data* ld_last res_ready}]
@@ -59,16 +58,29 @@ set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # AXI4-Lite slave
+#
+# The chip drives and samples these ports on the clk edges that axil_phase marks, which
+# are the register block's edges, so their budgets count from clk's mean arrival and a
+# transfer has two clk cycles. The multicycle paths give that relation: an input launched
+# at a marked edge is captured at the next, and an output is sampled at the marked edge
+# after its launch. Both hold checks stay on the launching edge. The testbench asserts
+# that these inputs change only at marked edges.
 set register_in [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready axil_arvalid axil_araddr* axil_rready}]
 set register_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid axil_rdata* axil_rresp*}]
-set_input_delay {*}$register -max 720 $register_in
-set_input_delay {*}$register -min 0 $register_in
-set_output_delay {*}$register -max 720 $register_out
-set_output_delay {*}$register -min 0 $register_out
+set_input_delay {*}$core -max 720 $register_in
+set_input_delay {*}$core -min 0 $register_in
+set_multicycle_path -setup -start 2 -from $register_in -to [get_clocks axil_clk]
+set_multicycle_path -hold -start 1 -from $register_in -to [get_clocks axil_clk]
+set_output_delay {*}$core -max 720 $register_out
+set_output_delay {*}$core -min 0 $register_out
+set_multicycle_path -setup -end 2 -from [get_clocks axil_clk] -to $register_out
+set_multicycle_path -hold -end 1 -from [get_clocks axil_clk] -to $register_out
 
-# interrupt, from a register of the register block
-set_output_delay {*}$register -max 320 [get_ports irq]
-set_output_delay {*}$register -min 0 [get_ports irq]
+# interrupt, from a register of the register block, sampled like the responses
+set_output_delay {*}$core -max 320 [get_ports irq]
+set_output_delay {*}$core -min 0 [get_ports irq]
+set_multicycle_path -setup -end 2 -from [get_clocks axil_clk] -to [get_ports irq]
+set_multicycle_path -hold -end 1 -from [get_clocks axil_clk] -to [get_ports irq]
 
 # Resets
 #

@@ -10,8 +10,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Hold test mode high: the divider and the reset synchronizers are bypassed, so every
 # register runs on clk and no divided clock exists in this mode.
 set_case_analysis 1 [get_ports test_mode]
-# Hold the scan enable high: this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -27,7 +25,7 @@ set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]
 
-# Every port but the resets, chains included
+# Every port but the resets, chains and scan enable included
 #
 # The tester's budget is 40% of the shift period on each side.
 set inputs {}

@@ -1,10 +1,10 @@
-# Sign-off: every level rebuilt to GDS, the sign-off command at each level, tile
-# first, then the project's own checks and the hand-off views. Each part runs even
-# when one before it fails, and the last line lists every failure, which is the next
-# work.
+# Sign-off: every level rebuilt to GDS, the sign-off command at each level, then the
+# project's own checks and the hand-off views. Each part runs even when one before it
+# fails, and the last line lists every failure, which is the next work.
 
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 6
 # --record for a closure run, which writes runs/signoff.csv to be committed; --release
 # alone for a release, which compares its figures with that record, so it follows a
 # closure run of the same layout (the command refuses the two flags together)
@@ -15,25 +15,28 @@ OWN_CHECKS = tile-check top-scan-check hierarchy-check slvt-check idle-power-che
 
 signoff-layouts: tile top-views top-final top-route-picture
 
-# The own checks read only the layouts, so they run beside the top's sign-off run,
-# one after another, each into its own log.
+# The tile's run and then the own checks, which read only the layouts, go beside the
+# top's run. The top's levels check, its last, reads the tile's result, which the tile's
+# run writes within about an hour, against over three hours for the top's.
 signoff: signoff-layouts
 	failed=""; \
-	echo "signoff: ktc_tile"; \
-	signoff run signoff/ktc_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ktc_tile \
-	  | tee $(BUILD_DIR)/signoff_ktc_tile.log || failed="$$failed ktc_tile"; \
-	echo "signoff: ktc_top, with the own checks beside it"; \
-	rm -f $(BUILD_DIR)/own_failed.txt; \
-	( for check in $(OWN_CHECKS); do \
+	rm -f $(BUILD_DIR)/own_failed.txt $(BUILD_DIR)/tile_failed.txt; \
+	( echo "signoff: ktc_tile"; \
+	  signoff run signoff/ktc_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ktc_tile \
+	    > $(BUILD_DIR)/signoff_ktc_tile.log 2>&1 || echo ktc_tile > $(BUILD_DIR)/tile_failed.txt; \
+	  echo "signoff: ktc_tile: $$(tail -n 1 $(BUILD_DIR)/signoff_ktc_tile.log)"; \
+	  for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/own_$$check.log 2>&1; then \
 	      echo "signoff: own check $$check passed"; \
 	    else \
 	      echo "signoff: own check $$check failed, see $(BUILD_DIR)/own_$$check.log"; echo $$check >> $(BUILD_DIR)/own_failed.txt; \
 	    fi; \
-	  done ) & own=$$!; \
+	  done ) & beside=$$!; \
+	echo "signoff: ktc_top, with the tile's run and the own checks beside it"; \
 	signoff run signoff/ktc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ktc_top \
 	  | tee $(BUILD_DIR)/signoff_ktc_top.log || failed="$$failed ktc_top"; \
-	wait $$own; \
+	wait $$beside; \
+	[ ! -s $(BUILD_DIR)/tile_failed.txt ] || failed="$$failed ktc_tile"; \
 	[ ! -s $(BUILD_DIR)/own_failed.txt ] || failed="$$failed $$(tr '\n' ' ' < $(BUILD_DIR)/own_failed.txt)"; \
 	echo "signoff: hand-off views"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \

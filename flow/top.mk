@@ -60,11 +60,15 @@ TOP_PLACE_DENSITY ?= 0.55
 TOP_SCAN_CHAINS_COUNT ?= 4
 TOP_SCAN_KEEP ?= u_core_reset_sync.* u_axil_reset_sync.* u_port_reset_sync.*
 TOP_SCAN_ENTRY_BUFFER ?= BUFx2_ASAP7_75t_R
+# the scan enable's tree: loads a leaf buffer, branches above, and its buffer
+TOP_SCAN_ENABLE_FANOUT ?= 24
+TOP_SCAN_ENABLE_BRANCHES ?= 6
+TOP_SCAN_ENABLE_BUFFER ?= BUFx8_ASAP7_75t_R
 
 export TOP_NAME TOP_REPORTS SRAM_MASTER TILE_MASTER TOP_MACRO_LEFS TOP_MACRO_LIBS
 export TOP_TILE_CHANNEL TOP_FEEDER_CHANNEL TOP_B_PAIR_GAP TOP_ROUTING_BAND TOP_A_GAP TOP_EAST_STRIP
 export TOP_SOUTH_STRIP TOP_WRITEBACK_GAP TOP_CORE_MARGIN TOP_MACRO_HALO TOP_BUMP_PITCH TOP_BUMP_PAD TOP_BUMP_STRAP TOP_BUMP_STRAPS TOP_TILE_M6_PITCH TOP_TILE_M6_OFFSET TOP_PLACE_DENSITY
-export TOP_SCAN_CHAINS TOP_SCAN_CHAINS_COUNT TOP_SCAN_KEEP TOP_SCAN_ENTRY_BUFFER
+export TOP_SCAN_CHAINS TOP_SCAN_CHAINS_COUNT TOP_SCAN_KEEP TOP_SCAN_ENTRY_BUFFER TOP_SCAN_ENABLE_FANOUT TOP_SCAN_ENABLE_BRANCHES TOP_SCAN_ENABLE_BUFFER
 
 TOP_SYNTH_SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) vt=$(VT_LIST) dont_use=$(TOP_DONT_USE_CELLS) \
   clock_gate=$(CLOCK_GATE_CELL)
@@ -72,7 +76,7 @@ TOP_SETTINGS = $(TOP_SYNTH_SETTINGS) channel=$(TOP_TILE_CHANNEL) feeder=$(TOP_FE
   b_gap=$(TOP_B_PAIR_GAP) band=$(TOP_ROUTING_BAND) a_gap=$(TOP_A_GAP) east=$(TOP_EAST_STRIP) \
   south=$(TOP_SOUTH_STRIP) writeback=$(TOP_WRITEBACK_GAP) margin=$(TOP_CORE_MARGIN) \
   halo=$(TOP_MACRO_HALO) bumps=$(TOP_BUMP_PITCH),$(TOP_BUMP_PAD),$(TOP_BUMP_STRAP),$(TOP_BUMP_STRAPS) tile_m6=$(TOP_TILE_M6_PITCH),$(TOP_TILE_M6_OFFSET) density=$(TOP_PLACE_DENSITY) \
-  chains=$(TOP_SCAN_CHAINS_COUNT) keep=$(TOP_SCAN_KEEP) entry=$(TOP_SCAN_ENTRY_BUFFER) layout_dont_use=$(TOP_LAYOUT_DONT_USE_CELLS)
+  chains=$(TOP_SCAN_CHAINS_COUNT) keep=$(TOP_SCAN_KEEP) entry=$(TOP_SCAN_ENTRY_BUFFER) enable=$(TOP_SCAN_ENABLE_FANOUT),$(TOP_SCAN_ENABLE_BRANCHES),$(TOP_SCAN_ENABLE_BUFFER) layout_dont_use=$(TOP_LAYOUT_DONT_USE_CELLS)
 TOP_LAYOUT_INPUTS = $(TOP_FUNC_SDC) $(SIGNOFF_DIR)/sdc.tcl $(TOP_FLOW)/load.tcl $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS)
 
 .PHONY: top top-views top-synth top-floorplan top-place top-picture top-early top-scan-check top-clean
@@ -151,7 +155,7 @@ $(eval $(call top_layout_step,2_3_scan,scan_swap.tcl,$(TOP_DIR)/2_2_pins.odb,$(T
 $(eval $(call top_layout_step,2_4_pdn,pdn.tcl,$(TOP_DIR)/2_3_scan.odb,$(TOP_DIR)/2_4_pdn.odb))
 $(eval $(call top_layout_step,3_1_global,global_place.tcl,$(TOP_DIR)/2_4_pdn.odb,$(TOP_DIR)/3_1_global.odb))
 $(eval $(call top_layout_step,3_1_stitch,scan_stitch.tcl,$(TOP_DIR)/3_1_global.odb,$(TOP_DIR)/3_1_stitch.odb $(TOP_SCAN_CHAINS)))
-$(eval $(call top_layout_step,3_2_resize,resize.tcl,$(TOP_DIR)/3_1_stitch.odb,$(TOP_DIR)/3_2_resize.odb))
+$(eval $(call top_layout_step,3_2_resize,resize.tcl,$(TOP_DIR)/3_1_stitch.odb,$(TOP_DIR)/3_2_resize.odb,$(TOP_FLOW)/scan_enable_tree.tcl))
 $(eval $(call top_layout_step,3_3_place,detail_place.tcl,$(TOP_DIR)/3_2_resize.odb,$(TOP_DIR)/3_3_place.odb $(TOP_DIR)/3_3_place.def))
 $(eval $(call top_layout_step,3_4_report,place_report.tcl,$(TOP_DIR)/3_3_place.odb,$(TOP_REPORTS)/place.rpt))
 

@@ -14,4 +14,8 @@ repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 
+# a tree for the scan enable, then slew and load on its wires
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+repair_design -max_wire_length 100
+
 write_db $::env(STAGE_OUT)
