@@ -151,7 +151,7 @@ These cases were found by the runs and checks of the first pass through routing 
    * - ``irq`` and the AXI4-Lite responses are unknown through a power-on reset, because ``rst_n`` stops ``axil_clk`` and the register block resets synchronously, and a core reset alone leaves them at their old values. AXI4 requires ``BVALID`` and ``RVALID`` low during reset, and an unknown ``irq`` reaches the chip's interrupt controller before software runs.
      - serious
      - A port reset, the AND of both resets through a third synchronizer on ``axil_clk``, gates the five handshake outputs and ``irq`` (low at the assertion, without a clock) and resets the handshake state and the ``irq`` register at the edges it holds. Transfers are accepted only on the gated readies. Register contents follow ``axil_rst_n`` alone.
-     - ``make reset-check``: the handshakes and ``irq`` known and low at every ``clk`` edge of each reset alone, both from power-on and each in mid-write and mid-read, at the minimum lengths, and the first access after each. It fails on the RTL of ``c4072d4`` and passes on the fix. Bench run ``resets`` checks a write cut by ``rst_n``.
+     - ``make reset-check``: the handshakes and ``irq`` known and low a sixteenth of a cycle after every assertion and at every ``clk`` edge of each reset alone, both from power-on and each in mid-write and mid-read, at the minimum lengths, and the first access after each. It fails on the RTL of ``c4072d4`` and passes on the fix. Bench run ``resets`` checks a write cut by ``rst_n``.
      - covered
    * - Two tiles of one row that flip the same A-word bit cancel, so the tiles east of the second see no link fault, where the reference model marks every tile east of a flipping tile as faulty
      - minor
@@ -174,3 +174,42 @@ These cases were found by the runs and checks of the first pass through routing 
      - Run top-6: +41.3 ps setup in the flow's own report on the same sources
      - covered
 
+Found after release 1.0
+-----------------------
+
+These cases were found by reading release 1.0 (commit ``6949171``) against the requirements, the specification and the integration guide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 30 24 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - ``ld_ready`` and ``res_valid`` stay high until the first ``clk`` edge after ``rst_n`` falls, so a load word is counted delivered and lost, and a result word of the abandoned product is handed out, at that edge
+     - serious
+     - The synchronized core reset, which clears without a clock, gates both outputs and the loader's accept and the drain's pop
+     - Bench run ``edge_cases`` and ``make reset-check``, which samples every handshake a sixteenth of a cycle after each assertion. Both fail on the RTL of ``6949171`` and pass on the fix.
+     - covered
+   * - A core reset clears the collector that hands events to the register block, so a product drained just before the assertion is not counted, with no ``DONE`` and an old ``LAST_PRODUCT``, and a load error taken by the loader is not reported. Where the first reset edge is an ``axil_clk`` edge, the clear also writes the window on the edge that samples it.
+     - serious
+     - The core reset no longer clears the collector. A window that no ``axil_clk`` edge has taken is held and later events are added to it, so each event is taken once, after the reset if need be.
+     - Bench run ``edge_cases``: a product with ``rst_n`` after its last transfer's edge t, t+1 or t+2, counted once with ``DONE`` and ``LAST_PRODUCT``, and load errors with ``rst_n`` after t+1 to t+4. It fails on the RTL of ``6949171`` and passes on the fix.
+     - covered
+   * - The odd tiles of a rerun half that ends uncorrectable are not recorded in ``FAULT_TILES``
+     - serious
+     - Write-back records the odd tiles at the end of every rerun half, and the reference model does the same
+     - Bench run ``edge_cases``: three dropped tiles in one row and one in another, ``FAULT_TILES`` with the other tile's bit. It fails on the RTL of ``6949171`` and passes on the fix.
+     - covered
+   * - The AXI4-Lite and ``irq`` budgets count from ``axil_clk``, which reaches the register block through the divider about 340 ps after the mean ``clk`` arrival, while the chip launches and samples at its own ``clk`` edges. Timed from the mean ``clk`` arrival, the release layout misses hold by 238 ps at 153 register block inputs.
+     - serious
+     - The constraints count these ports from the mean ``clk`` arrival with two cycles between marked edges, and the flow's hold repair closes the inputs. The bench asserts that the inputs change only after marked edges.
+     - Sign-off slack and clocks in run top-11 (record closure-2)
+     - open
+   * - ``scan_en`` is held by case analysis in both modes, so its 2,000 / 0 ps shift budget constrains nothing. Timed in shift mode, the release's top misses setup by 188 ps behind buffer chains over 60 deep, and the tile has no port buffer on it.
+     - serious
+     - The shift constraints of both levels time ``scan_en``, the top's placement stage builds a tree for it, and the tile buffers it at its port
+     - Sign-off slack and electrical in runs tile-7 and top-11 (record closure-2)
+     - open

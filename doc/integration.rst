@@ -47,7 +47,7 @@ These ports face the NoC router two partitions away and run on ``clk``.
 Register block
 ~~~~~~~~~~~~~~
 
-The AXI4-Lite slave runs on ``axil_clk``, which is internal (``clk`` divided by two, 1,801.8 ps). You sample and drive these ports and ``irq`` on the ``clk`` edges at which ``axil_phase`` was high in the cycle before, as :doc:`interface` describes. Their budgets count from the mean ``clk`` arrival, as those of the load ports do, and a transfer has two ``clk`` cycles, from one marked edge to the next.
+The AXI4-Lite slave runs on ``axil_clk``, which is internal (``clk`` divided by two, 1,801.8 ps). You sample and drive these ports and ``irq`` on the ``clk`` edges at which ``axil_phase`` was high in the cycle before, as :doc:`interface` describes. Their budgets count from the mean ``clk`` arrival, as those of the load ports do, and a transfer has two ``clk`` cycles, from one marked edge to the next. The register block is clocked through the divider, about 285 ps after the mean ``clk`` arrival at SS (run top-11), and the partition meets the 0 ps minimum itself with hold buffers at those inputs.
 
 .. list-table::
    :header-rows: 1
