@@ -206,10 +206,10 @@ These cases were found by reading release 1.0 (commit ``6949171``) against the r
    * - The AXI4-Lite and ``irq`` budgets count from ``axil_clk``, which reaches the register block through the divider about 340 ps after the mean ``clk`` arrival, while the chip launches and samples at its own ``clk`` edges. Timed from the mean ``clk`` arrival, the release layout misses hold by 238 ps at 153 register block inputs.
      - serious
      - The constraints count these ports from the mean ``clk`` arrival with two cycles between marked edges, and the flow's hold repair closes the inputs. The bench asserts that the inputs change only after marked edges.
-     - Sign-off slack and clocks in run top-11 (record closure-2)
-     - open
+     - Run top-11: slack 42 of 42 and clocks 13 of 13 with the new budgets (record closure-2). The bench's assertion fails on a master that drives at every ``clk`` edge.
+     - covered
    * - ``scan_en`` is held by case analysis in both modes, so its 2,000 / 0 ps shift budget constrains nothing. Timed in shift mode, the release's top misses setup by 188 ps behind buffer chains over 60 deep, and the tile has no port buffer on it.
      - serious
      - The shift constraints of both levels time ``scan_en``, the top's placement stage builds a tree for it, and the tile buffers it at its port
-     - Sign-off slack and electrical in runs tile-7 and top-11 (record closure-2)
-     - open
+     - Runs tile-7 and top-11: shift setup +1,907 ps and +1,223 ps from ``scan_en`` at SS, slack and electrical pass at both levels (record closure-2)
+     - covered

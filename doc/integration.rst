@@ -1,7 +1,7 @@
 Keflavik-TC integration guide
 =============================
 
-``ktc_top`` is a hard partition of 477.576 x 580.770 um (277,361.8 um2) in ASAP7, clocked at 900.9 ps, and your chip holds eight copies of it. Each copy contains sixteen hardened ``ktc_tile`` blocks, 20 SRAM macros and the partition's own logic, and meets the chip through its ports, one clock, two resets, twenty scan chains and its bumps. The partition and the tile were signed off at the release bar in the release run, ``make signoff`` from a clean checkout of commit 6949171 (runs top-10 and tile-6), on the same layout that the closure run had signed off (runs top-9 and tile-5). Runs are named as in the run table of the Runs document.
+``ktc_top`` is a hard partition of 477.576 x 580.770 um (277,361.8 um2) in ASAP7, clocked at 900.9 ps, and your chip holds eight copies of it. Each copy contains sixteen hardened ``ktc_tile`` blocks, 20 SRAM macros and the partition's own logic, and meets the chip through its ports, one clock, two resets, twenty scan chains and its bumps. The partition and the tile were signed off in the second closure run, ``make signoff`` on commit 8271a42 (runs top-11 and tile-7). Release 1.0, commit 6949171, was signed off at the release bar on an earlier layout (runs top-10 and tile-6). Runs are named as in the run table of the Runs document.
 
 The function of every port is given in :doc:`interface`. The outline, the grid, the clock trees and the budgets are derived in the Floorplan, Power grid, Clock structure and Timing budgets sections of :doc:`specification`. A figure below that no run recorded is marked as derived, with what it was derived from.
 
@@ -13,7 +13,7 @@ The outline is locked at 477.576 x 580.770 um (RTL freeze, runs tile-3 and top-3
 Ports
 -----
 
-A budget is the time that your side of a path may take, counted from the mean clock arrival of the partition's registers at that corner. The partition's side keeps the rest of the cycle after 27 ps of setup uncertainty. A minimum of 0 means that the partition assumes your inputs change no earlier than the clock edge, and that your registers need no hold time beyond it. In every run each input was driven by a ``BUFx4_ASAP7_75t_R`` and each output drove 5 fF, so keep your drivers and loads near those. The budgets are those of the top's constraints and limits, and the release run met them in sign-off (setup +44.5 ps at SS, hold +9.6 ps at FF, run top-10).
+A budget is the time that your side of a path may take, counted from the mean clock arrival of the partition's registers at that corner. The partition's side keeps the rest of the cycle after 27 ps of setup uncertainty. A minimum of 0 means that the partition assumes your inputs change no earlier than the clock edge, and that your registers need no hold time beyond it. In every run each input was driven by a ``BUFx4_ASAP7_75t_R`` and each output drove 5 fF, so keep your drivers and loads near those. The budgets are those of the top's constraints and limits, and the second closure run met them in sign-off (setup +14.2 ps at SS, hold +10.0 ps at FF, run top-11).
 
 Load and result
 ~~~~~~~~~~~~~~~
@@ -142,20 +142,20 @@ Balance your clock against these figures, which are the partition's clock as its
      - Target
      - Run
    * - Insertion, flat through the hierarchy
-     - 431 ps
-     - 294 ps
+     - 465 ps
+     - 313 ps
      - 640 ps
-     - top-10
+     - top-11
    * - Skew, flat through the hierarchy
-     - 71 ps
-     - 55 ps
+     - 81 ps
+     - 62 ps
      - 120 ps
-     - top-10
+     - top-11
    * - Earliest register arrival (insertion less skew)
-     - 360 ps
-     - 239 ps
+     - 384 ps
+     - 251 ps
      -
-     - derived from top-10
+     - derived from top-11
    * - Tile's own insertion, ``clk`` pin to registers
      - 142 to 192 ps, mean 166 ps
      - not recorded
@@ -231,12 +231,12 @@ Every register but the three reset synchronizers (the core's, the register block
      - ``axil_clk``
      - top-3
 
-To shift, you hold ``test_mode`` and ``scan_en`` high and run ``clk`` at 200 MHz (5 ns). The longest chain then takes 3,680 cycles, 18.4 us, for one load (derived). The tile chains run from ``scan_in`` straight into the column-0 tiles, and each of chains 16 to 19 enters through two buffers beside its first register. In mission mode hold ``scan_en`` and ``test_mode`` low, which the mission constraints assume. A shift through every chain of the routed netlists passed in runs tile-2 (512 bits at 200 MHz) and top-3, and again among the own checks of the release run (top-10).
+To shift, you hold ``test_mode`` and ``scan_en`` high and run ``clk`` at 200 MHz (5 ns). The longest chain then takes 3,680 cycles, 18.4 us, for one load (derived). The tile chains run from ``scan_in`` straight into the column-0 tiles, and each of chains 16 to 19 enters through two buffers beside its first register. In mission mode hold ``scan_en`` and ``test_mode`` low, which the mission constraints assume. A shift through every chain of the routed netlists passed in runs tile-2 (512 bits at 200 MHz) and top-3, and again among the own checks of the second closure run (top-11).
 
 Power
 -----
 
-The partition has one supply pair, VDD and VSS, at 0.7 V in the drop analysis (run top-10). Its supply pins are the M9 straps, and current enters at the bumps on them. M8 and M9 carry only power.
+The partition has one supply pair, VDD and VSS, at 0.7 V in the drop analysis (run top-11). Its supply pins are the M9 straps, and current enters at the bumps on them. M8 and M9 carry only power.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The partition has one supply pair, VDD and VSS, at 0.7 V in the drop analysis (r
      - three straps of 1.8 um, 5.1 um apart, under each bump column
      - VDD and VSS columns in turn every 20 um, each net's every 40 um
 
-The bumps are 12 um pads. VSS columns are centred at x = 10.18 + 40k um and VDD columns at x = 30.18 + 40k um (k = 0 to 11), with a bump every 40 um along each column at y = 20 + 40j um (j = 0 to 13). That gives 168 bumps a net (derived from ``signoff/ktc_top.bumps.toml``). In the drop analysis each bump feeds each of its three straps at its centre and 4.8 um to either side, 1,512 points a net (run top-10).
+The bumps are 12 um pads. VSS columns are centred at x = 10.18 + 40k um and VDD columns at x = 30.18 + 40k um (k = 0 to 11), with a bump every 40 um along each column at y = 20 + 40j um (j = 0 to 13). That gives 168 bumps a net (derived from ``signoff/ktc_top.bumps.toml``). In the drop analysis each bump feeds each of its three straps at its centre and 4.8 um to either side, 1,512 points a net (run top-11).
 
 The rail budget is 3% of the supply, 2.5% for the top and 0.5% for the tile. The tile's drop adds to the top's at the tile's feed points, which are its M5 straps under the top's own M6 straps.
 
@@ -267,35 +267,35 @@ The rail budget is 3% of the supply, 2.5% for the top and 0.5% for the tile. The
      - Limit
      - Run
    * - Top, worst point (tile (3,3)'s feed point)
-     - 1.91% (13.35 mV)
-     - 1.97% (13.80 mV)
+     - 1.90% (13.3 mV)
+     - 1.97% (13.8 mV)
      - 2.5% (17.5 mV)
-     - top-10
+     - top-11
    * - Top, at the tiles' feed points
      - 9.6 to 13.3 mV
-     - 8.2 to 13.8 mV
+     - 8.1 to 13.8 mV
      -
-     - top-10
+     - top-11
    * - Top, at the SRAM pins
      - 4.9 to 8.2 mV
      - 5.5 to 6.9 mV
      -
-     - top-10
+     - top-11
    * - Top, its own cells
-     - 6.1 mV
-     - 8.7 mV
+     - 6.6 mV
+     - 7.0 mV
      -
-     - top-10
+     - top-11
    * - Tile
-     - 0.33% (2.32 mV)
-     - 0.34% (2.38 mV)
+     - 0.35% (2.46 mV)
+     - 0.40% (2.80 mV)
      - 0.5% (3.5 mV)
-     - tile-6
+     - tile-7
    * - Top and tile together
-     - 2.24%
-     - 2.31%
+     - 2.25%
+     - 2.37%
      - 3%
-     - derived from top-10 and tile-6
+     - derived from top-11 and tile-7
 
 The runs loaded the partition with these powers, all on the ``workload`` bench run at TT.
 
@@ -307,28 +307,28 @@ The runs loaded the partition with these powers, all on the ``workload`` bench r
      - Current at 0.7 V
      - Run
    * - Each tile, its own run's power
-     - 18.1 mW
-     - 25.9 mA (derived)
-     - tile-6
+     - 18.0 mW
+     - 25.8 mA (derived)
+     - tile-7
    * - Each SRAM, counted as active
      - 8.0 mW
      - 11.4 mA (derived)
      - configured in the top's limits
    * - The whole partition
-     - 552.3 mW
+     - 552.2 mW
      - 0.79 A (derived)
-     - top-10
+     - top-11
    * - Eight copies
      - 4.42 W
      - 6.3 A (derived)
-     - derived from top-10
+     - derived from top-11
 
-How the 552.3 mW divides among the tiles, the SRAMs and the top's own cells was not reconciled in the runs.
+How the 552.2 mW divides among the tiles, the SRAMs and the top's own cells was not reconciled in the runs.
 
 Hand-off views and corners
 --------------------------
 
-``make handoff`` builds the set below into ``build/handoff``, with a manifest that lists each file with its level, corner or mode and the commit that built it. The release run built all 25 files from its own databases, and the port check passed on each level's LEF, Liberty and netlist (run top-10). Its corners are those of the runs: SS (0.63 V, 100 C) for setup, SS and FF for hold, and TT for power and IR drop.
+``make handoff`` builds the set below into ``build/handoff``, with a manifest that lists each file with its level, corner or mode and the commit that built it. The second closure run built all 25 files from its own databases, and the port check passed on each level's LEF, Liberty and netlist (run top-11). Its corners are those of the runs: SS (0.63 V, 100 C) for setup, SS and FF for hold, and TT for power and IR drop.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +352,8 @@ Hand-off views and corners
 
 These figures are estimates, and you should keep margin against them:
 
-- Every path through an SRAM, at every corner, because the SRAM has a typical view only. Its own delays carry 10% derates instead of 5%. The sign-off run notes those paths as estimates (run top-10).
-- The top's sign-off slack (setup +44.5 ps, hold +19.4 ps at SS and +9.6 ps at FF, run top-10), which times each tile by its Liberty view and not its netlist. Timed flat with the tiles' netlists and wires, the partition has setup +31 ps and hold +19 ps at SS and setup +213 ps and hold +8 ps at FF in mission mode, and shift setup +479 ps at SS (run top-10, ``make hierarchy-check``).
+- Every path through an SRAM, at every corner, because the SRAM has a typical view only. Its own delays carry 10% derates instead of 5%. The sign-off run notes those paths as estimates (run top-11).
+- The top's sign-off slack (setup +14.2 ps, hold +24.6 ps at SS and +10.0 ps at FF, run top-11), which times each tile by its Liberty view and not its netlist. Timed flat with the tiles' netlists and wires, the partition has setup +18 ps and hold +18 ps at SS and setup +208 ps and hold +7 ps at FF in mission mode, and shift setup +284 ps at SS (run top-11, ``make hierarchy-check``).
 - The top's IR drop and power, which take each tile as its own run's power at its feed points and each SRAM as a configured 8.0 mW.
 - The partition's Liberty and LEF of the hand-off, which rest on the tile's Liberty views and abstract and on the SRAM's typical view.
 
@@ -365,13 +365,13 @@ Open items
 
    * - Case
      - What it means for you
-   * - The split of the partition's 552.3 mW among tiles, SRAMs and the top's own cells
+   * - The split of the partition's 552.2 mW among tiles, SRAMs and the top's own cells
      - Not reconciled
    * - The constraints source the sign-off command's SDC helper, whose ``at_mean_arrival`` sets each port budget against the register nearest the mean clock arrival of the layout
      - Read the partition's SDC where that helper is installed, or ask for constraints written out from the final layout
    * - The link-fault runs and the clock gate probe reach inside the design, so they are not run on netlists
      - Gate-level simulation covers the design's own bench only
-   * - The flat timing leaves 25 endpoints unconstrained in mission mode and 28 in shift mode (runs top-3 and top-10), among them ``axil_wdata[31:27]`` and the scan inputs of the column-0 tiles
+   * - The flat timing leaves 25 endpoints unconstrained in mission mode and 28 in shift mode (runs top-3 and top-11), among them ``axil_wdata[31:27]`` and the scan inputs of the column-0 tiles
      - Listed, not judged
 
 The design review (:doc:`design_review`) lists each case with what covers it.

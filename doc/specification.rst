@@ -314,16 +314,16 @@ The targets hold at SS and at FF. The flat figures are the latest clock arrival 
      - top-3
    * - Insertion through the hierarchy
      - 640 ps
-     - 431 ps
-     - 294 ps
-     - top-10
+     - 465 ps
+     - 313 ps
+     - top-11
    * - Skew through the hierarchy
      - 120 ps
-     - 71 ps
-     - 55 ps
-     - top-10
+     - 81 ps
+     - 62 ps
+     - top-11
 
-Against its targets the partition keeps 209 ps of insertion and 49 ps of skew at SS, and 346 ps and 65 ps at FF (run top-10, the release run).
+Against its targets the partition keeps 175 ps of insertion and 39 ps of skew at SS, and 327 ps and 58 ps at FF (run top-11).
 
 Scan
 ----
@@ -544,7 +544,7 @@ The bits of each bus stand side by side in index order, pins keep at least two t
 Power grid
 ----------
 
-The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-10). The budget for static drop is 3% of a rail, of which the top takes 2.5% (17.5 mV) and the tile 0.5% (3.5 mV). The tile's grid ends on M5 straps, which are its supply pins, and the top joins them from M6. The top's grid ends on M9, whose straps lie under the bumps.
+The supply is one pair, VDD and VSS, at 0.7 V in the drop analysis (run top-11). The budget for static drop is 3% of a rail, of which the top takes 2.5% (17.5 mV) and the tile 0.5% (3.5 mV). The tile's grid ends on M5 straps, which are its supply pins, and the top joins them from M6. The top's grid ends on M9, whose straps lie under the bumps.
 
 .. list-table:: Grid layers
    :header-rows: 1
@@ -671,27 +671,27 @@ VDD and VSS bump columns alternate every 20 um, so each net's columns stand 40 u
      - Limit
      - Run
    * - Top, worst (tile (3,3)'s feed point)
-     - 1.91% (13.35 mV)
-     - 1.97% (13.80 mV)
+     - 1.90% (13.3 mV)
+     - 1.97% (13.8 mV)
      - 2.5%
-     - top-10
+     - top-11
    * - Top, the tiles' feed points
      - 9.6 to 13.3 mV
-     - 8.2 to 13.8 mV
+     - 8.1 to 13.8 mV
      -
-     - top-10
+     - top-11
    * - Top, its own cells
-     - 6.1 mV
-     - 8.7 mV
+     - 6.6 mV
+     - 7.0 mV
      -
-     - top-10
+     - top-11
    * - Tile
-     - 0.33% (2.32 mV)
-     - 0.34% (2.38 mV)
+     - 0.35% (2.46 mV)
+     - 0.40% (2.80 mV)
      - 0.5%
-     - tile-6
+     - tile-7
 
-The top's drop analysis counts each tile at its own run's power (18.1 mW, run tile-6) and each SRAM at 8.0 mW, as if always active. Together, the top's worst drop and the tile's give 2.24% on VDD and 2.31% on VSS against 3% (derived from runs top-10 and tile-6).
+The top's drop analysis counts each tile at its own run's power (18.0 mW, run tile-7) and each SRAM at 8.0 mW, as if always active. Together, the top's worst drop and the tile's give 2.25% on VDD and 2.37% on VSS against 3% (derived from runs top-11 and tile-7).
 
 Timing budgets
 --------------

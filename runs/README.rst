@@ -186,5 +186,23 @@ Each row is one run of the flow at full size, from a clean build of the commit n
      - 0
      - 0 router; 0 in sign-off's deck
      - 62,069 cells
+   * - tile-7
+     - ``ktc_tile``
+     - closure run 2 on 8271a42, with ``scan_en`` buffered at its port and timed in shift mode: SIGNOFF PASS
+     - +25.1 (sign-off +32.2)
+     - 0
+     - +17.8 / +6.9 (sign-off +18.6 / +7.3)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 3,599
+   * - top-11
+     - ``ktc_top``
+     - closure run 2 on 8271a42, with the release 1.0 mends, AXI4-Lite budgets from the mean ``clk`` arrival and a ``scan_en`` tree: SIGNOFF PASS
+     - +23.5 (sign-off +14.2, est.)
+     - 0
+     - +26.6 / +9.5 (sign-off +24.6 / +10.0)
+     - 0
+     - 0 router; 0 in sign-off's deck
+     - 64,441 cells
 
-Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`top-8`, :doc:`closure-1`, :doc:`release-1`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt``, ``signoff-top-3.txt``, from the closure run ``signoff-tile-4.txt`` and ``signoff-top-4.txt``, and from the release run ``signoff-tile-5.txt`` and ``signoff-top-5.txt``.
+Records: :doc:`tile-1`, :doc:`tile-2`, :doc:`tile-3`, :doc:`top-1`, :doc:`top-2`, :doc:`top-3`, :doc:`top-4`, :doc:`top-5`, :doc:`top-6`, :doc:`top-7`, :doc:`top-8`, :doc:`closure-1`, :doc:`release-1`, :doc:`closure-2`, :doc:`function-1`, :doc:`function-2`, :doc:`function-3`, :doc:`ci-1`. Sign-off excerpts are in ``signoff-tile-1.txt``, ``signoff-tile-2.txt``, ``signoff-tile-3.txt``, ``signoff-top-1.txt``, ``signoff-top-2.txt``, ``signoff-top-3.txt``, from the closure run ``signoff-tile-4.txt`` and ``signoff-top-4.txt``, from the release run ``signoff-tile-5.txt`` and ``signoff-top-5.txt``, from the timing checks of the release layout under the new constraints ``signoff-tile-6.txt`` and ``signoff-top-6.txt``, and from closure run 2 ``signoff-tile-7.txt`` and ``signoff-top-7.txt``.
