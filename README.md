@@ -62,6 +62,8 @@ Open:
 - The register block is clocked through the divider about 285 ps after the mean `clk` arrival at SS, which hold buffers at its inputs absorb. Balancing it would need the divider fed from a core tree net that reaches the east strip some 100 ps earlier than any does, and was not done.
 - The top's setup margin is +14.2 ps at SS (est.), into a B SRAM's write data, against +44.5 ps in the release; it rests on the SRAM's typical-only view.
 - The reference model stops on a safe product in which both twins of a pair drop a result, so the `edge_cases` run takes that case's registers from the specification.
+- Weaknesses of the reset mend, found by reading it and not tested: write-back, whose reset comes a cycle after the core's, can still raise an event at the first reset edge (a corrected fault of the abandoned product, say), which is now counted where the specification says nothing; and the collector's 2-bit event counts stay below four only because of that one-cycle lag.
+- The `edge_cases` run uses seed 1 only and is not run in the four-state simulator, and `LOAD_ERROR`, a single bit, can't show an event counted twice.
 - The link runs reach inside the design, which the sign-off command allows the design's own bench nowhere, so they run in CI through `tools/run_bench.sh --white-box` and not in the sign-off command's bench, gate-level, coverage or mutant checks. The clock gate probe counts for mutants and coverage as an extra bench, but not at a release, and is not run on netlists.
 - The top's Liberty views for the chip rest on the SRAM's typical-only view and are estimates, and the top's hand-off constraints source the sign-off command's SDC procedures (`sdc.tcl`).
 
